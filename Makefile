@@ -44,9 +44,9 @@ $(STAMPS)/floorplan.sum:    flow/floorplan.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/scan.sum:         flow/scan_replace.tcl $(LOADER) FORCE ; $(STAMP)
 $(STAMPS)/pdn.sum:          flow/pdn.tcl $(LOADER) FORCE ; $(STAMP)
 $(STAMPS)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/place.sum:        flow/place.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/cts.sum:          flow/cts.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/route.sum:        flow/route.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/route.sum:        flow/route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -86,6 +86,7 @@ $(BUILD)/place.odb: $(BUILD)/global_place.odb $(STAMPS)/place.sum
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMPS)/cts.sum
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOGS)/scan_hold.log flow/scan_hold.tcl
 
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl

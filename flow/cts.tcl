@@ -3,9 +3,11 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/repair.tcl
 load_stage place
 
 set_dont_use $place_dont_use
+limit_slew
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -618,8 +620,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # budgets count from the registers' final mean arrival.
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
+limit_slew
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -638,24 +642,30 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end > $r
 report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $report_dir/cts_endpoints.txt
 
 # Latency by region
-set lines {}
-foreach corner {slow fast} {
-    set core {}
-    lappend lines [format "%-16s %-6s %6s %6s %6s %6s" Branch Corner Min Mean Max Sinks]
-    dict for {row nets} $rows {
-        set values [concat {*}[lmap net $nets {latencies $net $corner}]]
-        if {![string match clk_* $row]} {
-            lappend core {*}$values
+# The stage's database is saved already, so a failure here is printed with its
+# trace and leaves the database in place.
+if {[catch {
+    set lines {}
+    foreach corner {slow fast} {
+        set core {}
+        lappend lines [format "%-16s %-6s %6s %6s %6s %6s" Branch Corner Min Mean Max Sinks]
+        dict for {row nets} $rows {
+            set values [concat {*}[lmap net $nets {latencies $net $corner}]]
+            if {![string match clk_* $row]} {
+                lappend core {*}$values
+            }
+            lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" $row $corner [tcl::mathfunc::min {*}$values] \
+                [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
         }
-        lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" $row $corner [tcl::mathfunc::min {*}$values] \
-            [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
+        lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" clk_core $corner [tcl::mathfunc::min {*}$core] \
+            [mean $core] [tcl::mathfunc::max {*}$core] [llength $core]]
+        lappend lines [format "%-16s %-6s %6.2f" "clk_core skew" $corner \
+            [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}]] ""
     }
-    lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" clk_core $corner [tcl::mathfunc::min {*}$core] \
-        [mean $core] [tcl::mathfunc::max {*}$core] [llength $core]]
-    lappend lines [format "%-16s %-6s %6.2f" "clk_core skew" $corner \
-        [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}]] ""
+    set table [open $report_dir/cts_latency.txt w]
+    puts $table [join $lines \n]
+    close $table
+    puts [join $lines \n]
+} message]} {
+    puts "cts: latency table failed: $::errorInfo"
 }
-set table [open $report_dir/cts_latency.txt w]
-puts $table [join $lines \n]
-close $table
-puts [join $lines \n]

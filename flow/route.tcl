@@ -3,12 +3,14 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/repair.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 
 set_dont_use $place_dont_use
+limit_slew
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -21,9 +23,24 @@ foreach layer [array names route_adjust] {
 }
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
 
+# Repairs at global route change cells and nets, so the router updates its
+# guides for them incrementally before the detailed route reads them. Setup
+# repair here is slow at this size, so it works on the worst tenth of the
+# failing endpoints only.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -34,8 +51,9 @@ check_antennas
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Filler goes in before detailed routing, without decap cells.
-detailed_placement
+# Filler goes in before detailed routing, without decap cells. The antenna
+# repair has legalized its diodes already, and no cell moves after it, so
+# that the router's guides still fit.
 filler_placement $fill_cells
 global_connect
 save_stage global_route

@@ -36,24 +36,31 @@ top = layout.top_cell()
 # ----------------------------------------------------------------------------
 # Cell layouts
 # ----------------------------------------------------------------------------
-# Each cell that the DEF left as an outline takes its layout from the kit.
+# The kit's layouts replace the outlines that the DEF reader made from the
+# LEF, and the SRAMs share their leaf cells by name. Cells that nothing
+# places, such as via definitions without a wire, are dropped.
+design = top.name
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 sources = [os.path.join(stdcell, "gds", "sg13g2_stdcell.gds")]
 sources += [os.path.join(sram, "gds", name + ".gds") for name in macros]
 for source in sources:
-    library = pya.Layout()
-    library.read(source)
-    for cell in library.each_cell():
-        target = layout.cell(cell.name)
-        if target is None or target.cell_index() == top.cell_index():
-            continue
-        target.clear()
-        target.copy_tree(cell)
+    layout.read(source, merge)
 
+top = layout.cell(design)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+# A few of the SRAMs' own leaf cells are empty in the kit's layout.
 missing = [cell.name for cell in layout.each_cell()
            if cell.cell_index() != top.cell_index() and cell.is_empty()
            and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
 if missing:
     print("stream_gds: no layout for " + ", ".join(sorted(missing)[:10]))
+    sys.exit(1)
+if len(list(layout.top_cells())) != 1:
+    print("stream_gds: more than one top cell")
     sys.exit(1)
 
 layout.write(os.path.join(build, "final.gds"))
