@@ -103,7 +103,7 @@ puts "place: $moved cells moved under their SRAM pins, $mouthed to their channel
 # ones (a first try of the mouth placement: ten buf_1 in a row on a history
 # bank's write select, -9 ns). Those trees go, and the repair below buffers
 # the nets anew. Removing every buffer instead cost 0.4 ns elsewhere, where
-# the placement's own buffering served (run route-1).
+# the placement's own buffering served (run place-4).
 set fanin_buffers {}
 set pending $mouth_all
 while {[llength $pending] > 0} {

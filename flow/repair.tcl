@@ -6,7 +6,7 @@
 # Slew limit
 # ----------------------------------------------------------------------------
 # The cells' own limit is 2.5 ns, under which a single-drive gate may drive a
-# long wire alone. The worst paths of runs place-3 and route-1 each held a
+# long wire alone. The worst paths of runs place-3 and place-5 each held a
 # nand3_1 driving 0.14 pF at a slew of 1.9 ns (1.5 ns of delay) to a distant
 # buffer. A limit of a tenth of the clk_core period makes the design repair
 # buffer such wires near their drivers.
