@@ -45,6 +45,10 @@ module natoma_bdm_tb;
   localparam real FEC_RESET_NS  = 80.0;
   localparam real CFG_RESET_NS  = 120.0;
 
+  // scan clock and the longest wait for a ready output after a reset
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam int  READY_EDGES    = 16;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -203,7 +207,7 @@ module natoma_bdm_tb;
 
   task automatic run_scan_clock();
     forever begin
-      #20.0;
+      #(SCAN_PERIOD_NS / 2.0);
       scan_clk = ~scan_clk;
     end
   endtask
@@ -1024,6 +1028,127 @@ module natoma_bdm_tb;
       align_core();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan mode
+  // --------------------------------------------------------------------------
+
+  // The mode changes while every clock is low, so that no tree sees a short
+  // pulse as the muxes switch.
+  task automatic select_scan_mode(input bit scan);
+    do
+      @(negedge clk_core);
+    while (clk_cfg || clk_fec || scan_clk);
+    scan_mode = scan;
+  endtask
+
+  // edge of the clock on the core or register tree
+  task automatic tree_edge(input bit cfg);
+    if (scan_mode)
+      @(posedge scan_clk);
+    else if (cfg)
+      @(posedge clk_cfg);
+    else
+      @(posedge clk_core);
+    #(drive_delay_ns);
+  endtask
+
+  // The mode changes only with every reset asserted. In scan mode a reset is
+  // held for eight scan_clk cycles, the minimum counted in the slowest clock
+  // that it reaches.
+  task automatic change_mode(input bit scan);
+    rst_core_n = 1'b0;
+    rst_fec_n  = 1'b0;
+    rst_cfg_n  = 1'b0;
+    core_reset_model();
+    fec_reset_model();
+    cfg_reset_model();
+    select_scan_mode(scan);
+    #(scan ? 8.0 * SCAN_PERIOD_NS : CFG_RESET_NS);
+    rst_core_n = 1'b1;
+    rst_fec_n  = 1'b1;
+    rst_cfg_n  = 1'b1;
+    repeat (8)
+      tree_edge(1'b1);
+  endtask
+
+  // Edges of its own tree from the release of rst_core_n to s_axis_tready, or
+  // of rst_cfg_n to both AXI4-Lite address ready outputs, with no traffic.
+  task automatic edges_to_ready(input bit cfg, output int edges);
+    string ready_name;
+    string pin_name;
+    string clock_name;
+    bit    ready;
+
+    ready_name = cfg ? "AXI4-Lite address ready" : "s_axis_tready";
+    pin_name   = cfg ? "rst_cfg_n" : "rst_core_n";
+    clock_name = scan_mode ? "scan_clk" : (cfg ? "clk_cfg" : "clk_core");
+
+    if (cfg) begin
+      rst_cfg_n = 1'b0;
+      cfg_reset_model();
+    end else begin
+      rst_core_n = 1'b0;
+      core_reset_model();
+    end
+    if (scan_mode)
+      #(8.0 * SCAN_PERIOD_NS);
+    else
+      #(cfg ? CFG_RESET_NS : CORE_RESET_NS);
+    tree_edge(cfg);
+    if (cfg)
+      rst_cfg_n = 1'b1;
+    else
+      rst_core_n = 1'b1;
+
+    edges = 0;
+    ready = 1'b0;
+    while (!ready && edges < READY_EDGES) begin
+      tree_edge(cfg);
+      edges++;
+      ready = cfg ? (s_axil_awready && s_axil_arready) : s_axis_tready;
+    end
+    if (!ready)
+      fail($sformatf("%s still low %0d %s edges after %s rose", ready_name, edges, clock_name, pin_name));
+  endtask
+
+  // In scan mode scan_clk drives every tree and each reset pin acts without
+  // its synchronizer, so a ready output rises two edges sooner after the
+  // release than in func. clk_core and clk_cfg keep running throughout.
+  task automatic check_scan_mode();
+    int core_func;
+    int cfg_func;
+    int core_scan;
+    int cfg_scan;
+    int core_after;
+    int cfg_after;
+
+    // func reference
+    edges_to_ready(1'b0, core_func);
+    edges_to_ready(1'b1, cfg_func);
+
+    // scan mode
+    change_mode(1'b1);
+    edges_to_ready(1'b0, core_scan);
+    edges_to_ready(1'b1, cfg_scan);
+    if (core_scan != core_func - 2)
+      fail($sformatf("scan mode: s_axis_tready rose %0d scan_clk edges after rst_core_n, expected %0d (%0d in func)",
+                     core_scan, core_func - 2, core_func));
+    if (cfg_scan != cfg_func - 2)
+      fail($sformatf("scan mode: AXI4-Lite address ready rose %0d scan_clk edges after rst_cfg_n, expected %0d (%0d in func)",
+                     cfg_scan, cfg_func - 2, cfg_func));
+
+    // back to func
+    change_mode(1'b0);
+    edges_to_ready(1'b0, core_after);
+    edges_to_ready(1'b1, cfg_after);
+    if (core_after != core_func || cfg_after != cfg_func)
+      fail($sformatf("func after scan mode: ready %0d/%0d edges after the core and register resets, %0d/%0d before",
+                     core_after, cfg_after, core_func, cfg_func));
+    check_reset_registers("after scan mode");
+    $display("scan mode: ready %0d/%0d edges after the core and register resets, %0d/%0d in func", core_scan, cfg_scan,
+             core_func, cfg_func);
+  endtask
+
   // ==========================================================================
   // Figures
   // ==========================================================================
@@ -1362,6 +1487,7 @@ module natoma_bdm_tb;
 
     drain_output(300000.0);
     check_counters("end of run");
+    check_scan_mode();
     $display("reset_all: %0d bursts whole, %0d lost, %0d closed by a closing beat", whole_bursts, skipped_bursts,
              closing_beats);
   endtask
@@ -1385,6 +1511,16 @@ module natoma_bdm_tb;
       check_counter_in_flight(ADDR_SYMBOLS, "SYMBOLS");
       check_counter_in_flight(ADDR_BURSTS, "BURSTS");
     end
+
+    // A decoder-side reset in the forward pass of a burst that holds two
+    // history macros drops the burst, frees both macros and leaves the counters.
+    wait_output_beats(100, 40000);
+    if (burst_length[out_burst] <= 256)
+      fail($sformatf("scenario: burst %0d under the decoder-side reset has only %0d symbols", out_burst,
+                     burst_length[out_burst]));
+    pulse_resets(0.0, FEC_RESET_NS, 0.0);
+    check_counters("after the decoder-side reset");
+
     drain_output(300000.0);
     check_counters("end of traffic");
     check_case_counters();
