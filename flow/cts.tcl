@@ -365,28 +365,25 @@ dict for {region info} $regions {
 }
 
 # SRAM clocks
-# The macros of a column are clocked in groups of three from a buffer at
-# each group, so that the long column wire does not slow the clock edge.
-set sram_group 3
+# Each macro gets its own buffer at the mouth of its channel, on the side
+# that faces the logic, and its clock runs along the channel to the pin.
+# Buffers shared by three macros sat between their pins, and their nets
+# crossed the column straight over the macros, where no layer runs
+# vertically (run place-6's global-route probe).
+set core_box      [$block getCoreArea]
+set core_middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
 set sram_groups {}
 foreach sram_net $sram_nets {
-    set pins [lsort -command {apply {{a b} {
-        expr {[lindex [point_of [$a getInst]] 1] < [lindex [point_of [$b getInst]] 1] ? -1 : 1}
-    }}} [loads_of $sram_net]]
     set group 0
-    for {set first 0} {$first < [llength $pins]} {incr first $sram_group} {
-        set members [lrange $pins $first [expr {$first + $sram_group - 1}]]
-        set xs {}
-        set ys {}
-        foreach iterm $members {
-            set box [$iterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            lappend ys [expr {[$box yMin] / double($dbu) - 6.0}]
-        }
-        set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    foreach iterm [loads_of $sram_net] {
+        set box  [[$iterm getInst] getBBox]
+        set left [expr {[$box xMin] / double($dbu)}]
+        set right [expr {[$box xMax] / double($dbu)}]
+        set x [expr {($left + $right) / 2.0 > $core_middle_x ? $left - 12.0 : $right + 12.0}]
+        set y [expr {[$box yMin] / double($dbu) - $channel_width / 2.0}]
         set group_net [new_net [$sram_net getName]_$group]
-        move_loads $members $group_net
-        new_buffer [$sram_net getName]_$group $head_buffer $point $sram_net $group_net
+        move_loads [list $iterm] $group_net
+        new_buffer [$sram_net getName]_$group $head_buffer [list $x $y] $sram_net $group_net
         lappend sram_groups [$group_net getName]
         regexp {^clk_core_([a-z]+)_sram} [$sram_net getName] -> region
         dict lappend rows "$region sram" [$group_net getName]

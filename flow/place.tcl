@@ -29,7 +29,7 @@ buffer_ports -inputs -outputs
 #
 # A macro whose channel opens to the core's logic on one side only (the
 # history column stands against the core's east edge) gets its logic cells
-# at that mouth, in rows, and only its ties under their pins. Its cells
+# beside that mouth, in rows, and only its ties under their pins. Its cells
 # share the write data, address and read buses with the other banks, and
 # under their pins those nets ran from channel to channel straight across the
 # macros, where no layer runs vertically (run cts-2's global-route probe:
@@ -78,8 +78,29 @@ foreach macro [$block getInsts] {
             incr moved
         }
     }
-    # Rows from the channel's floor upwards, in the order of their pins.
-    set x0 [expr {[$box xMin] + $halo_dbu}]
+    # Logic that the global placement left in such a channel joins them, since
+    # its nets cross the column as well (55 cells in run place-7, whose
+    # fan-in nets overflowed over the macros).
+    if {$west_mouth} {
+        set channel_bottom [expr {[$box yMin] - $channel_span}]
+        set listed [lmap entry $mouth_cells {lindex $entry 1}]
+        foreach cell [$block getInsts] {
+            set master [$cell getMaster]
+            if {[$master isBlock] || [lsearch -exact $tie_masters [$master getName]] >= 0} {
+                continue
+            }
+            lassign [$cell getLocation] cell_x cell_y
+            if {$cell_x >= [$box xMin] && $cell_x < [$box xMax] && $cell_y >= $channel_bottom
+                    && $cell_y < [$box yMin] && [lsearch -exact $listed $cell] < 0} {
+                lappend mouth_cells [list $cell_x $cell]
+            }
+        }
+    }
+
+    # Rows beside the column, level with the channel, in the order of their
+    # pins. Inside the channel's mouth, nets between the banks still ran
+    # over the macros' west edge (run place-6's global-route probe).
+    set x0 [expr {[$box xMin] - $halo_dbu - $mouth_width}]
     set y  [expr {[$box yMin] - $channel_span + $halo_dbu}]
     set x  $x0
     foreach entry [lsort -integer -index 0 $mouth_cells] {

@@ -16,11 +16,17 @@ limit_slew
 # Global route
 # ----------------------------------------------------------------------------
 # Metal2 is crowded by cell pins and macro pins, so it gets the largest
-# capacity cut. TopMetal1 and TopMetal2 carry no signal.
-set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${signal_layer_min}-${signal_layer_max}
+# capacity cut. Signals may also take TopMetal1 between the supply straps,
+# since no lower layer runs vertically over the SRAM columns: the history
+# nets had to pass around the column's west edge and overflowed there (run
+# route-1, 585 overflows after 50 iterations on Metal2 to Metal5). TopMetal2
+# carries nothing.
+set route_top TopMetal1
+set_routing_layers -signal ${signal_layer_min}-${route_top} -clock ${signal_layer_min}-${route_top}
 foreach layer [array names route_adjust] {
     set_global_routing_layer_adjustment $layer $route_adjust($layer)
 }
+set_global_routing_layer_adjustment $route_top 0.15
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
 
 # Repairs at global route change cells and nets, so the router updates its
@@ -63,7 +69,7 @@ save_stage global_route
 # ----------------------------------------------------------------------------
 detailed_route \
     -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $signal_layer_max \
+    -top_routing_layer $route_top \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

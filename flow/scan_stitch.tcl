@@ -121,9 +121,8 @@ set lockup_master [$db findMaster $scan_lockup]
 set tie_master    [$db findMaster [lindex $tie_high 0]]
 set lockups 0
 
-# Bus bits keep their escaped brackets in the database.
 proc bus_bit {name index} {
-    return "${name}\\\[${index}\\\]"
+    return "${name}\[${index}\]"
 }
 
 proc new_net {name} {

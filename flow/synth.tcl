@@ -114,9 +114,10 @@ foreach {instance module} $unit_modules {
 close $handle
 design -load mapped
 
+# Ports stay vectors, so that every netlist binds to the RTL's testbench.
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 opt_clean -purge
 
 tee -q -o $report_dir/synth_check.txt check -assert -mapped

@@ -263,7 +263,7 @@ if {$flops == 0} {
 set stitched 0
 set step_limit [expr {5 * [llength [$block getInsts]]}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set port [$block findBTerm "scan_in\[$chain\]"]
     set net  [$port getNet]
     set length 0
     set last ""
@@ -290,7 +290,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
     }
-    set out [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
     if {$net eq "NULL" || [$out getNet] ne $net} {
         fault "chain $chain does not reach scan_out\[$chain\]"
     }
