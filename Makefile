@@ -28,7 +28,7 @@ LOADER    := flow/load.tcl $(COMMON)
 SDC       := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts route finish ci-flow \
+.PHONY: synth floorplan scan pdn global_place place cts global_route route finish ci-flow \
         check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -46,7 +46,8 @@ $(STAMPS)/pdn.sum:          flow/pdn.tcl $(LOADER) FORCE ; $(STAMP)
 $(STAMPS)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/route.sum:        flow/route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/route.sum:        flow/route.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -61,6 +62,7 @@ pdn:          $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place:        $(BUILD)/place.odb
 cts:          $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route:        $(BUILD)/route.odb
 finish:       $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
 
@@ -88,7 +90,10 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMPS)/cts.sum
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(LOGS)/scan_hold.log flow/scan_hold.tcl
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMPS)/route.sum
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sum
+	$(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum

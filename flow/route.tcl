@@ -1,75 +1,19 @@
 # ============================================================================
-# route.tcl : global route, antenna repair, fill and detailed route
+# route.tcl : detailed route
 # ============================================================================
 
 source flow/load.tcl
-source flow/repair.tcl
-load_stage cts
+load_stage global_route
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
-
-set_dont_use $place_dont_use
-limit_slew
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-# Metal2 is crowded by cell pins and macro pins, so it gets the largest
-# capacity cut. Signals may also take TopMetal1 between the supply straps,
-# since no lower layer runs vertically over the SRAM columns: the history
-# nets had to pass around the column's west edge and overflowed there (run
-# route-1, 585 overflows after 50 iterations on Metal2 to Metal5). TopMetal2
-# carries nothing.
-set route_top TopMetal1
-set_routing_layers -signal ${signal_layer_min}-${route_top} -clock ${signal_layer_min}-${route_top}
-foreach layer [array names route_adjust] {
-    set_global_routing_layer_adjustment $layer $route_adjust($layer)
-}
-set_global_routing_layer_adjustment $route_top 0.15
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
-
-# Repairs at global route change cells and nets, so the router updates its
-# guides for them incrementally before the detailed route reads them. Setup
-# repair here is slow at this size, so it works on the worst tenth of the
-# failing endpoints only.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-repair_antennas -iterations 5
-check_antennas
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Filler goes in before detailed routing, without decap cells. The antenna
-# repair has legalized its diodes already, and no cell moves after it, so
-# that the router's guides still fit.
-filler_placement $fill_cells
-global_connect
-save_stage global_route
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route \
     -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $route_top \
+    -top_routing_layer TopMetal1 \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
