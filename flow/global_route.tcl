@@ -31,15 +31,15 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 
 # Repairs at global route change cells and nets, so the router updates its
 # guides for them incrementally before the detailed route reads them. Setup
-# repair here is slow at this size, so it works on the worst tenth of the
-# failing endpoints only.
+# is not repaired here: at this size one pass of the setup repair inside the
+# incremental route ran for over 20 minutes without a result (run route-2),
+# and setup reads about 0.6 ns worse on these estimates than once extracted.
+# What setup misses remain is repaired on the routed block.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10
-remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
