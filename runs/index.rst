@@ -16,11 +16,24 @@ grt-1      6d93f40   global route    n/a       n/a        n/a        18,852     
 place-2    9081138   placement       -0.91     -135.3     -0.51      2,697       n/a    2.073
 place-3    f51875b   placement       -0.89     -209.8     -0.51      n/a         n/a    2.058
 cts-2      f51875b   global route    -0.92     -242.3     +0.05      4,203       n/a    n/a
+place-4    f51875b*  placement       -1.30     -1,079.9   -0.51      n/a         n/a    n/a
+place-5    f51875b*  placement       -0.92     -226.5     -0.51      n/a         n/a    2.064
+place-6    2d63908   placement       -0.06     -0.25      -0.51      1,620       n/a    2.096
+cts-3      2d63908   clock tree      -0.06     -0.10      +0.05      n/a         n/a    n/a
+route-1    cca534a*  global route    -0.99     n/a        -1.40      585 / 1     n/a    n/a
+place-7    ce079ea*  clock tree      -0.08     -0.15      +0.05      1,471       n/a    2.099
+place-8    cca534a   placement       -0.15     -0.22      -0.51      n/a         n/a    2.098
+cts-4      cca534a   clock tree      -0.08     -0.15      +0.05      n/a         n/a    n/a
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
-The run marked * changed the synthesis settings in a scratch copy of the flow (runs/place-ks.rst). The records of the runs
+Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
+place-5 and place-7 tried placement changes that the next commit took up or dropped (runs/place-4_to_6.rst,
+runs/route-1.rst), and route-1 allowed the one overflow left with TopMetal1 to see the timing at global route. For
+route-1 the overflow column gives Metal2 to Metal5, then Metal2 to TopMetal1 (50 iterations each). The records of the runs
 are in this folder: runs/cts-1_grt-1.rst for the first clock tree and global route, runs/place-ks.rst for the prefix-adder
-synthesis, and runs/place-3_cts-2.rst for the channel placement and the planned trunk. Overflow figures come from a probe of
+synthesis, runs/place-3_cts-2.rst for the channel placement and the planned trunk, runs/place-4_to_6.rst for the history mouths
+and the repair slew limit, and runs/route-1.rst for the first global routes of the planned trunk. Runs place-8 onwards use
+the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of
 the global router with three congestion iterations.
 
 Run place-2 keeps the SRAM channels clear with soft blockages (runs/cts-1_grt-1.rst, section 4). Its worst paths end in the

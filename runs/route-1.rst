@@ -5,7 +5,7 @@ Runs cts-3, route-1 and place-7: Routing the Column
 1. Runs
 =======
 
-Run cts-3 built the planned trunk on place-6 (flow at commit ce079ea, with the SRAM clocks in groups of three) and repaired
+Run cts-3 built the planned trunk on place-6 (flow at commit 2d63908, with the SRAM clocks in groups of three) and repaired
 hold in scan shift in a session of its own. Run route-1 then routed it globally. Run place-7 tried the next placement changes
 on a copy of the flow and was judged by a probe of three congestion iterations.
 
