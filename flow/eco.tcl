@@ -94,9 +94,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
+set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
 detailed_route \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer TopMetal1 \
     -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

@@ -11,9 +11,8 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
 detailed_route \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer TopMetal1 \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
