@@ -73,9 +73,11 @@ proc place_inst {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+# A buffer takes its net's name with a suffix, since Verilog keeps instance
+# and net names in one namespace.
 proc new_buffer {name master point input output} {
     global db block
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
     place_inst $inst $point
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output

@@ -50,6 +50,25 @@ if not ports:
 # ----------------------------------------------------------------------------
 inner = top + "_netlist"
 renamed = text[:start.start()] + "module %s (" % inner + text[start.end():]
+
+# The clock-tree step names some buffers after the nets that they drive,
+# which Verilog does not allow in one module, so those instances are renamed.
+wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_]\w*)\s*;", renamed, re.M))
+clashes = []
+
+
+def rename_instance(match):
+    name = match.group(2).rstrip()
+    if name in wires:
+        clashes.append(name)
+        return "%s%s_cell (" % (match.group(1), name)
+    return match.group(0)
+
+
+renamed = re.sub(r"^(\s*sg13g2_\w+\s+)(\\\S+ |[A-Za-z_]\w*)\s*\(", lambda m: rename_instance(m), renamed,
+                 flags=re.M)
+if clashes:
+    print("gate_sim_setup: %d instances renamed, as their nets carry the same name" % len(clashes))
 with open(os.path.join(folder, inner + ".v"), "w") as handle:
     handle.write(renamed)
 
