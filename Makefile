@@ -28,7 +28,7 @@ LOADER    := flow/load.tcl $(COMMON)
 SDC       := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts global_route route finish ci-flow \
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco finish ci-flow \
         check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,7 @@ $(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORC
 $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/route.sum:        flow/route.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/eco.sum:          flow/eco.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -64,6 +65,7 @@ place:        $(BUILD)/place.odb
 cts:          $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route:        $(BUILD)/route.odb
+eco:          $(BUILD)/eco.odb
 finish:       $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
@@ -96,7 +98,10 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sum
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py

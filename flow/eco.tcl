@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed block
+# eco.tcl : constant nets, design rules and timing on the routed block
 # ============================================================================
 
 source flow/load.tcl
@@ -11,13 +11,34 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $place_dont_use
 limit_slew
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Instance names
+# ----------------------------------------------------------------------------
+# Verilog keeps instance and net names in one namespace, and trees built
+# before commit 416f6a4 named their buffers after their nets.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_buf"
+        incr renamed
+    }
+}
+puts "eco: $renamed instances renamed apart from their nets"
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
+# The extraction is written out and read back for each corner, so that both
+# corners are timed on it.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco_before.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -48,11 +69,87 @@ proc net_pins {block} {
 remove_fillers
 set cells_before [cell_states $block]
 set pins_before  [net_pins $block]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# Synthesis left inverters and buffers on tie cells, whose outputs run across
+# the core as constants that the design repair does not buffer (run route-2:
+# 320 pins over the slew limit, the worst at 4.8 ns on a 0.69 pF net). Every
+# load of such a net gets a tie cell of the output's value beside it, and the
+# inverter, its tie and the antenna diodes on the net go.
+set tie_of(0) [list [$db findMaster [lindex $tie_low 0]] [lindex $tie_low 1]]
+set tie_of(1) [list [$db findMaster [lindex $tie_high 0]] [lindex $tie_high 1]]
+set constant_cells 0
+set new_ties 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(inv|buf)_} $master -> kind]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+        continue
+    }
+    set source ""
+    foreach term [$input getITerms] {
+        if {[$term isOutputSignal]} {
+            set source [$term getInst]
+        }
+    }
+    if {$source eq "" || [llength [$input getBTerms]] > 0} {
+        continue
+    }
+    switch [[$source getMaster] getName] \
+        [lindex $tie_low 0]  { set value 0 } \
+        [lindex $tie_high 0] { set value 1 } \
+        default              { continue }
+    if {$kind eq "inv"} {
+        set value [expr {1 - $value}]
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        continue
+    }
+    lassign $tie_of($value) tie_master tie_pin
+    foreach term [$output getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set load [$term getInst]
+        if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
+            odb::dbInst_destroy $load
+            continue
+        }
+        set tie [odb::dbInst_create $block $tie_master "constant_tie_$new_ties"]
+        $tie setLocation {*}[$load getLocation]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "constant_net_$new_ties"]
+        $term disconnect
+        $term connect $net
+        [$tie findITerm $tie_pin] connect $net
+        incr new_ties
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[llength [$input getITerms]] == 1} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $input
+    }
+    incr constant_cells
+}
+puts "eco: $constant_cells constant inverters and buffers replaced by $new_ties tie cells"
+global_connect
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+detailed_placement
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco_before.spef
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns 20
 remove_rebuffer_chains

@@ -85,7 +85,8 @@ proc output_net {inst} {
     return NULL
 }
 
-# The tree builder's dummy loads drive no net and end the walk.
+# The tree builder's dummy loads drive no net and end the walk, and antenna
+# diodes are no sinks.
 proc walk {net tree branch} {
     global sinks others
     if {$net eq "NULL"} {
@@ -110,6 +111,9 @@ proc walk {net tree branch} {
             lappend sinks [list $tree flop $name $branch]
         } elseif {$pin eq "GATE_N"} {
             lappend sinks [list $tree latch $name $branch]
+        } elseif {$master eq "sg13g2_antennanp"} {
+            # An antenna diode loads the net but takes no clock.
+            continue
         } else {
             lappend others $name
         }
