@@ -23,18 +23,23 @@ DR-4   high      A reset of one side alone broke the output framing or       Bot
                  replayed FIFO words                                         beat with tuser[8], forward pass drop after rst_fec_n       ``reset_all``; sign-off crossings
 DR-5   high      60 um channels and columns narrower than the macros         70 um channel per macro, column sizes from the LEF          placement and global route overflow, CI
                  overflowed                                                                                                              floorplan check
-DR-6   high      SRAM read 5.6 ns with derate, hold 0.84 to 0.96 ns          A_DOUT registered in the channel, macros clocked 0.3 ns     setup and hold on SRAM pins after placement
-                                                                             early                                                       and routing, runs/
-DR-7   medium    Registers clocked at the taps gave 0.9 ns of skew           Ungated branches balanced to the leaf latency               trunk report per region (pending)
-DR-8   medium    T_OUT at the history mouths left output leaves at 2.75 ns   T_OUT at the history and output corner                      trunk report per tap (pending)
-DR-9   medium    scan_clk reached clk_fec 1.5 ns before clk_core leaves      clk_cfg enters beside clk_core, scan_clk reaches the        trunk report in scan_shift, scan shift
-                                                                             clk_fec mux over a matched branch                           simulation (pending)
+DR-6   high      SRAM read 5.6 ns with derate, hold 0.84 to 0.96 ns          A_DOUT registered in the channel, macros clocked 0.3 ns     setup and hold on SRAM pins after routing:
+                                                                             early                                                       run route-2 misses the read registers by
+                                                                                                                                         0.64 ns, pending
+DR-7   medium    Registers clocked at the taps gave 0.9 ns of skew           Ungated branches balanced to the leaf latency               trunk report of route-2: ungated leaves 2.03
+                                                                                                                                         to 2.61 ns, gated 1.81 to 2.62 ns (slow);
+                                                                                                                                         skew 1.01 ns, pending
+DR-8   medium    T_OUT at the history mouths left output leaves at 2.75 ns   T_OUT at the history and output corner                      trunk report of route-2: T_OUT flop leaves
+                                                                                                                                         1.86 to 2.36 ns (slow)
+DR-9   medium    scan_clk reached clk_fec 1.5 ns before clk_core leaves      clk_cfg enters beside clk_core, scan_clk reaches the        trunk report of route-2 in scan_shift: clk_fec
+                                                                             clk_fec mux over a matched branch                           leaves at 2.80 ns within clk_core 2.14 to
+                                                                                                                                         2.94 ns (slow); scan shift simulation, 8 of 8
 DR-10  medium    Counters in clk_cfg missed one-cycle clk_core events        Counters in always-on clk_core logic, read over the timed   bench ``counters``, ``edges``
                                                                              path
 DR-11  medium    Cell area under-estimated at 0.50 mm2                       Estimate 0.55 mm2, outline replaced by the first synthesis  first synthesis count, utilization check
 DR-12  medium    N = 3 cannot reach 16/3 cycles a step                       None in hardware. N = 3 takes 6 cycles, as the parameter    specification, section 4
                                                                              table states
-DR-13  low       Early port registers gain nothing, port budgets count       Port registers at the mean on their own ungated branch      sign-off port skew item (pending)
+DR-13  low       Early port registers gain nothing, port budgets count       Port registers at the mean on their own ungated branch      sign-off clocks item on route-2, passed
                  from the mean arrival
 =====  ========  ==========================================================  ==========================================================  ==============================================
 

@@ -130,6 +130,14 @@ modes  = ["func"]
 reason = "asynchronous assertion, release through two stages in the register domain"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis merged
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_trellis.offset_q[*]"]
+reason    = "the even bits of the shared rotator offset equal bits of offset_i or constants, and synthesis merges them"
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 

@@ -8,12 +8,13 @@ SRAMs. The output stage traces the winning path back, rotates the buffered sampl
 decisions through an asynchronous FIFO to the decoder. An AXI4-Lite register file holds the loop gain and step cost and reads
 the counters.
 
-The design is **not signed off**. The block is placed at full size with its planned clock trunk built; routing, GDS and the
-whole sign-off run are still open (see Status).
+The design is **not signed off**. The full-size block is placed, routed and streamed to GDS with its planned clock trunk, and
+`signoff` has been run whole on it in both modes. Setup at the slow corner, electrical limits, clock skew and a few records
+are still open (see Status).
 
-![Placed natoma_bdm](runs/natoma_bdm_placed.png)
+![Routed natoma_bdm](runs/natoma_bdm_routed.png)
 
-The placed block above (run `cts-2`) shows the burst buffer column at the north-west, the history column at the north-east,
+The routed block above (run `route-2`) shows the burst buffer column at the north-west, the history column at the north-east,
 each macro over its own 70 um channel, and the logic from west to east below and between them.
 
 ## Targets and results
@@ -25,27 +26,39 @@ Each figure names the run that made it. Runs are listed in `runs/index.rst`.
 | Sustained rate, 512-symbol bursts | >= 33.0 Msymbol/s | 33.27 Msymbol/s | bench `workload` |
 | Mixed lengths (512/64 and 1-symbol mix) | stated | 21.78 Msymbol/s | bench `mixed` |
 | Testbench runs | 12 pass | 12 pass | signoff `bench` |
-| Mutants | 26/30 and 14/20 | pass (6 survivors listed) | signoff `mutants` |
-| Coverage, lines / branches | 90% | 99.8% / 99.5% | signoff `coverage` |
-| Synthesized cells | about 32,000 | 83,552 (0.971 mm2) | `place-1` synthesis |
+| Mutants | 26/30 and 14/20 | 28/30 and 16/20 (6 survivors listed) | signoff `mutants` |
+| Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
+| Synthesized cells | about 32,000, at most 1.5 times | 83,542 (0.971 mm2); the size check passes | `route-2` |
 | Outline, 4:3 at 52% start | | 2247.84 x 1685.88 um | `place-1` floorplan |
-| clk_core setup, slow corner, placed | WNS >= -0.375 ns | -0.03 ns (`place-1`), -0.92 ns with clear channels | `place-1`, `cts-2` |
-| Hold, fast corner, after the tree | >= 0 | +0.05 ns | `cts-2` |
-| clk_core insertion delay | <= 3.0 ns | 2.87 ns slow (placement estimate) | `cts-2` |
-| Skew across regions | <= 0.6 ns | 0.46 ns slow, 0.35 ns fast (estimate) | `cts-2` |
-| Leaf latency against the plan | 2.2 +/- 0.15 ns | 2.59 to 2.87 ns | `cts-2` |
-| Global-route overflow | 0 | 4,203 (probe, 3 iterations) | `grt-3` |
-| Idle ratio | <= 15% | 3.38% (estimate, 22% of pins annotated) | pre-tree placement |
-| Routing, DRC, LVS, IR, port budgets after routing | | not run | |
+| Utilization over the core (cells and macros) | | 57.5% | `route-2` sign-off placement |
+| Global-route overflow | 0 | 0 | `route-2` |
+| Detailed-route violations | 0 | 0 | `route-2` |
+| DRC (main rules), LVS, antenna | clean | clean | `route-2` sign-off |
+| clk_core setup, slow corner, routed | >= 0 | -0.64 ns (179 endpoints) | `route-2` sign-off |
+| Hold, every mode and corner | >= 0 | +0.05 ns | `route-2` sign-off |
+| Slew and capacitance (Liberty) | none over | 335 slew pins on constant nets, 14 SRAM outputs | `route-2` sign-off |
+| Power, sustained workload | | 92.1 mW | `route-2` sign-off |
+| Static IR drop | <= 5% (own check 2%) | 0.17% | `route-2` sign-off |
+| clk_core insertion delay | <= 3.0 ns | 2.62 ns (slow, extracted) | `route-2` trunk report |
+| clk_core skew | <= 0.6 ns | 1.01 ns with SRAM pins, 0.80 ns over flops (own report, 5% derate); 0.52 ns (sign-off figure) | `route-2` |
+| Leaf latency against the plan | 2.2 +/- 0.15 ns | 1.81 to 2.62 ns | `route-2` trunk report |
+| Scan shift through every chain | 8 chains | 8 of 8 | `route-2` own check |
+| Idle ratio | <= 15% | not measured on the routed block (3.38% estimate before the tree) | |
 
 ## Status
 
 What runs today: the specification and reference model, the full RTL, the self-checking bench with mutants and coverage, and
-the flow from synthesis to a placed database with scan chains and the planned clock trunk, at full size. A first global route
-showed the SRAM channels crowded with logic (18,852 overflows over the history column). The channels are now kept clear and the
-cells on SRAM pins sit under their pins, which leaves 4,203 overflows on history nets that cross the macro column, and the
-survivor loop's add-compare-select stage misses by 0.92 ns. Routing, GDS and the whole sign-off run are the next work, and every
-open item stands in `signoff/pending` with its figure. `make signoff` has not yet been run end to end.
+the flow from synthesis to a routed GDS with scan chains, the planned clock trunk, antenna repair and fill, at full size. The
+first whole sign-off run (run `route-2`) passed drc, lvs, antenna, routing, ir, power, equivalence with the synthesized
+netlist, the gate-level bench and the timing constraint checks. What fails is listed with its figure and cause in
+`signoff/pending`: setup at the slow corner on the history read registers and the survivor loop's state file, slew on constant
+nets that synthesis left behind, and the trunk's skew. An ECO stage on the routed block (tie cells for the constant nets, then
+repair) is part of the flow but has not yet finished on this layout. `make signoff` chains every stage, the command and the
+project's own checks, and was not run end to end from a clean checkout: its stages ran one by one.
+
+The project's own checks are the scan shift simulation, the four-state reset check, the trunk report, the idle-power ratio, the
+IR and current-density check and the TopMetal2 check (`make own-checks`, each with a negative test under
+`make checks-selftest`). The SDC sets no clock slew limit, so no own clock-slew check is made.
 
 ## RTL freeze
 
@@ -66,7 +79,7 @@ Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 | `make ci` | the test command: function checks with coverage and mutants, the flow through global placement with its checks, the early sign-off |
 | `make bench` | the bench through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, placement |
-| `make cts route finish` | clock tree, routing, GDS and hand-off views |
+| `make cts global_route route eco finish` | clock tree with scan-shift hold repair, global route, detailed route, ECO, GDS and hand-off views |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `python3 -m model.bdm_model` | self-test of the reference model |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
