@@ -60,6 +60,24 @@ The project's own checks are the scan shift simulation, the four-state reset che
 IR and current-density check and the TopMetal2 check (`make own-checks`, each with a negative test under
 `make checks-selftest`). The SDC sets no clock slew limit, so no own clock-slew check is made.
 
+## Known weaknesses
+
+The last mutant draw left six mutants alive. None reaches a port in any bench run, and the bench may not look inside the design:
+
+| Mutant | Why it survives |
+|---|---|
+| `bdm_scheduler.v:75`, trace role in the output gate enable | closes the output gate for one cycle and delays a lone burst's output by a cycle, and the specification gives no cycle-exact latency |
+| `bdm_burst_buffer.v:127`, read enable stuck at 1 | idle reads that no reader samples |
+| `bdm_axis_in.v:181`, active flag in the input gate enable | closes the input gates only in gaps inside a burst |
+| `bdm_sram_256x64.v:46`, read flag stuck at 1 | the SRAM model holds its output between reads |
+| `bdm_scheduler.v:97`, search order | changes only when a buffer is searched |
+| `bdm_history.v:71`, second free macro | slot 1 gets its macro a cycle later |
+
+Other weaknesses found in this pass: synthesis leaves inverters on tie cells, whose constant nets run across the core; the history
+read registers are not placed beside their channel-mouth gates; the trunk's regions spread by about 0.5 ns once extracted; the
+clock-tree step before commit 416f6a4 named buffers after their nets; and the specification's 1-symbol rate assumes a 13-cycle
+tracer cost against about 15 measured.
+
 ## RTL freeze
 
 The RTL is frozen at commit 5e7077c. Its synthesis gave 83,552 cells in 0.971 mm2 of cell area beside 0.842 mm2 of macros,
