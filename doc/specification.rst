@@ -338,6 +338,21 @@ budgets count from the mean arrival. The clk_cfg tree is balanced to the clk_cor
 balanced so that scan_clk, which drives all four trees in scan_shift, keeps 0.6 ns of skew, and scan_clk reaches the clk_fec
 mux at the east pin over a branch of matched delay.
 
+The routed trunk of run route-2 is compared with the plan below, at the slow corner with extracted parasitics and 5% derate.
+
+=====  ===========  ===============  ===================  ===============
+Tap    Tap latency  Flop leaves      Ungated flop leaves  SRAM clock pins
+=====  ===========  ===============  ===================  ===============
+T_TRL  0.59 ns      2.08 to 2.62 ns  2.61 to 2.62 ns      none
+T_IN   0.69 ns      2.19 to 2.30 ns  2.19 to 2.27 ns      none
+T_BUF  0.69 ns      1.81 to 2.31 ns  2.03 to 2.24 ns      1.61 ns
+T_OUT  0.69 ns      1.86 to 2.36 ns  2.23 to 2.36 ns      1.61 to 1.74 ns
+=====  ===========  ===============  ===================  ===============
+
+Every sink is within the 3.0 ns insertion budget, and clk_cfg's leaves sit 0.17 ns after the clk_core mean. The taps come
+earlier than planned, and each region's leaves spread by about 0.5 ns, so the skew over flops is 0.80 ns against the 0.6 ns
+limit. That miss is open.
+
 The scheduler computes each gate enable one cycle ahead, and a register beside each gate, on a balanced ungated leaf, retimes
 it. The long path from the scheduler is then a full cycle between flops, and the enable reaches the gate while its clock is
 high, which the latch in the gate holds out. With no burst pending every gate is closed.
