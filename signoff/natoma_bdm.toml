@@ -134,8 +134,8 @@ reason = "asynchronous assertion, release through two stages in the register dom
 # ----------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_trellis.offset_q[*]"]
-reason    = "the even bits of the shared rotator offset equal bits of offset_i or constants, and synthesis merges them"
+registers = ["u_trellis.offset_i[*]", "u_trellis.offset_q[*]"]
+reason    = "bits 12 to 23 of both rotator offsets are constant and offset_q[0,2,...,10] are the inverses of offset_i's (all 4,096 sign patterns), so synthesis removes or shares those registers"
 
 # ----------------------------------------------------------------------------
 # Decks
