@@ -44,32 +44,10 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Cells and nets before the repair
+# Filler
 # ----------------------------------------------------------------------------
-proc cell_states {block} {
-    set states [dict create]
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
-    return $states
-}
-
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        set terms {}
-        foreach term [$net getITerms] {
-            lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
+# The filler leaves room for the repair and comes back before the route.
 remove_fillers
-set cells_before [cell_states $block]
-set pins_before  [net_pins $block]
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Constant nets
@@ -156,48 +134,38 @@ remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Every net whose pins changed, or whose cells moved or were resized, loses
-# its wires and is routed again.
-set cells_after [cell_states $block]
-set pins_after  [net_pins $block]
-set touched {}
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend touched $name
-    }
-}
-dict for {name state} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-        continue
-    }
-    foreach term [[$block findInst $name] getITerms] {
-        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
-            lappend touched [[$term getNet] getName]
-        }
-    }
-}
-set touched [lsort -unique $touched]
+# Every signal and clock wire is removed and routed again from fresh guides.
+# Keeping the wires of untouched nets left the router with segments it
+# refused (DRT-1010, non-orthogonal wires at moved pins) on this block.
 set wires 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr wires
     }
 }
-puts "eco: [llength $touched] nets touched, $wires wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+puts "eco: $wires wires removed"
+
+# The incremental router stopped inside the setup repair on this database
+# (GRT-0703, a pin that no segment reached), so the guides are made afresh.
+set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
+foreach layer [array names route_adjust] {
+    set_global_routing_layer_adjustment $layer $route_adjust($layer)
+}
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
+repair_antennas -iterations 5
+check_antennas
+filler_placement $fill_cells
+global_connect
 
 # ----------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
 detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-filler_placement $fill_cells
-global_connect
 check_antennas
 
 save_stage eco

@@ -93,10 +93,13 @@ module power_top;
 endmodule
 EOF
 
-    # Yosys names its logic nets with a leading underscore, which Verilator
-    # leaves out of a trace unless told otherwise.
+    # Verilator traces no name that starts with an underscore, as Yosys names
+    # its logic nets. Those pins take the activity that the power analysis
+    # propagates from the flops, ports and named nets. Tracing them as well
+    # (--trace-underscore) stops this Verilator with an internal error
+    # (V3Localize) on the routed netlist.
     srams=$(grep -v "$work" "$work/files.f" | grep sg13g2_sram)
-    timeout "$limit" verilator --binary --timing --trace-saif --trace-underscore -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
+    timeout "$limit" verilator --binary --timing --trace-saif -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
         --top-module power_top -Mdir "$work/obj" -o power_sim \
         "$work/power_top.sv" tb/natoma_bdm_tb.sv "$work/natoma_bdm_wrapper.v" "$work/natoma_bdm_netlist.v" \
