@@ -38,16 +38,20 @@ and was stopped; the stage now repairs design rules and hold only.
 3. Sign-off
 ===========
 
-The whole configuration was run in both modes at the slow, typical and fast corners. Every check passed or had only its old
-pending row left, except those listed below.
+The whole configuration was run in both modes at the slow, typical and fast corners, three times on this layout. The first
+run stopped in every check that reads the final netlist, because the trunk's buffers carried their nets' names, and timed 85
+clock nets without parasitics; the views were written again with those buffers renamed. The second run found the unused
+register-bus and stream ports, the constant response bits and the clock-domain crossings unlisted, and 12 merged offset
+registers in the RTL comparison; the configuration now lists them with their reasons. The third run (with --record, which
+wrote runs/signoff.csv) gave the results below.
 
 ============  ========================================================================================
 Check         Result
 ============  ========================================================================================
-slack         setup -0.64 ns in func at the slow corner, 179 of 11,683 endpoints, TNS -21.4 ns
+slack         setup -0.64 ns in func at the slow corner, 179 of 11,683 endpoints, TNS -21.4 ns; hold +0.05 ns
 electrical    335 pins over the 2.5 ns slew limit (slow), 14 SRAM outputs over 64 fF
-rtl           132 registers differ, all behind the 12 offset_q bits that synthesis merged
-record        no runs/signoff.csv yet
+26 others     passed, among them drc (main rules), lvs, antenna, routing, ir, power, equiv, rtl, gatesim,
+              structure, crossings, clocks, corners, parasitics and the constraint checks
 ============  ========================================================================================
 
 The main figures of the run were::
@@ -55,10 +59,9 @@ The main figures of the run were::
     bench_symbol_rate_msps=33.27 synth_cells=83542 die_area_um2=3.7896e+06 cell_area_um2=1.3066e+06
     wire_length_um=5.3776e+06 power_mw=92.115 setup_slack_ns=-0.63592 hold_slack_ns=0.054463
 
-drc (the kit's main rules), lvs, antenna, routing, ir (0.17% drop), power, equiv, gatesim, clocks, corners and parasitics
-passed. The extra DRC rules were left out, as a release run does above 10,000 cells, and density was not checked. An earlier
-whole run on the same layout, before the trunk buffers were renamed, stopped in every check that reads the final netlist and
-timed 85 clock nets without parasitics.
+The extra DRC rules were left out, as a release run does above 10,000 cells, and density was not checked. The RTL comparison
+rests 1,399 of its 19,234 compare points on 20,000 random cycles rather than a proof. With slack and electrical in the pending
+list, the verdict is SIGNOFF OPEN once the rows of the checks that now pass are gone, which this run asked for.
 
 4. Setup misses
 ===============
@@ -99,7 +102,7 @@ trunk, func        fail     clk_core skew 1.01 ns with the SRAM pins at the slow
 trunk, scan_shift  fail     scan_clk skew 1.01 ns at the slow corner
 ir_em              fail     drops 0.115% (VDD) and 0.174% (VSS), currents at most 30% of their limits, but
                             10 VSS resistors match no shape of the database
-idle ratio         fail     the gate-level power simulation did not build
+idle ratio         pass     3.93% (7.99 of 203.2 mW), with 78,898 of 327,897 pins annotated, an estimate
 =================  =======  ================================================================================
 
 The trunk report at the slow corner with extracted parasitics is shortened below.
@@ -119,5 +122,6 @@ over all regions on the placement estimate of the same tree.
 ==============
 
 The kit's extra DRC rules and density were not run. make signoff was not run from a clean checkout: the stages ran one by one
-as listed above, partly from a copy of the flow in the build folder, with the same committed scripts. The idle ratio was not
-measured. runs/signoff.csv was not written.
+as listed above, partly from a copy of the flow in the build folder, with the same committed scripts. The idle ratio traces
+only named nets (Verilator stops with an internal error when it traces Yosys's underscore nets on this netlist), so three
+quarters of the pins take propagated activity.

@@ -28,6 +28,7 @@ Each figure names the run that made it. Runs are listed in `runs/index.rst`.
 | Testbench runs | 12 pass | 12 pass | signoff `bench` |
 | Mutants | 26/30 and 14/20 | 28/30 and 16/20 (6 survivors listed) | signoff `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
+| Whole sign-off run | SIGNOFF PASS | 26 checks pass; slack and electrical open | `route-2` |
 | Synthesized cells | about 32,000, at most 1.5 times | 83,542 (0.971 mm2); the size check passes | `route-2` |
 | Outline, 4:3 at 52% start | | 2247.84 x 1685.88 um | `place-1` floorplan |
 | Utilization over the core (cells and macros) | | 57.5% | `route-2` sign-off placement |
@@ -43,14 +44,14 @@ Each figure names the run that made it. Runs are listed in `runs/index.rst`.
 | clk_core skew | <= 0.6 ns | 1.01 ns with SRAM pins, 0.80 ns over flops (own report, 5% derate); 0.52 ns (sign-off figure) | `route-2` |
 | Leaf latency against the plan | 2.2 +/- 0.15 ns | 1.81 to 2.62 ns | `route-2` trunk report |
 | Scan shift through every chain | 8 chains | 8 of 8 | `route-2` own check |
-| Idle ratio | <= 15% | not measured on the routed block (3.38% estimate before the tree) | |
+| Idle ratio | <= 15% | 3.93% (24% of pins annotated, an estimate) | `route-2` own check |
 
 ## Status
 
 What runs today: the specification and reference model, the full RTL, the self-checking bench with mutants and coverage, and
 the flow from synthesis to a routed GDS with scan chains, the planned clock trunk, antenna repair and fill, at full size. The
-first whole sign-off run (run `route-2`) passed drc, lvs, antenna, routing, ir, power, equivalence with the synthesized
-netlist, the gate-level bench and the timing constraint checks. What fails is listed with its figure and cause in
+last whole sign-off run on it (run `route-2`) passed 26 checks, among them drc, lvs, antenna, routing, ir, power,
+equivalence with the synthesized netlist and with the RTL, the gate-level bench, crossings and the timing constraint checks. What fails is listed with its figure and cause in
 `signoff/pending`: setup at the slow corner on the history read registers and the survivor loop's state file, slew on constant
 nets that synthesis left behind, and the trunk's skew. An ECO stage on the routed block (tie cells for the constant nets, then
 repair) is part of the flow but has not yet finished on this layout. `make signoff` chains every stage, the command and the
