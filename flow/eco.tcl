@@ -162,10 +162,27 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+proc route_in_detail {} {
+    global report_dir
+    detailed_route \
+        -output_drc $report_dir/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
+route_in_detail
+
+# The new route broke the antenna rule on 21 nets (run eco-1), so diodes go in
+# and the router repairs around them, as after the first detailed route.
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+    remove_fillers
+    repair_antennas
+    filler_placement $fill_cells
+    global_connect
+    route_in_detail
+    incr rounds
+}
 check_antennas
 
 save_stage eco

@@ -53,8 +53,9 @@ the flow from synthesis to a routed GDS with scan chains, the planned clock trun
 last whole sign-off run on it (run `route-2`) passed 26 checks, among them drc, lvs, antenna, routing, ir, power,
 equivalence with the synthesized netlist and with the RTL, the gate-level bench, crossings and the timing constraint checks. What fails is listed with its figure and cause in
 `signoff/pending`: setup at the slow corner on the history read registers and the survivor loop's state file, slew on constant
-nets that synthesis left behind, and the trunk's skew. An ECO stage on the routed block (tie cells for the constant nets, then
-repair) is part of the flow but has not yet finished on this layout. `make signoff` chains every stage, the command and the
+nets that synthesis left behind, and the trunk's skew. The ECO stage on the routed block (run `eco-1`: tie cells for the constant nets, repair on
+extraction, a full re-route) removed the constant-net slew failures and cut setup TNS to -8.4 ns, but left the worst path at
+-0.75 ns and 21 nets over the antenna ratio; its antenna round has been added since and not yet run. `make signoff` chains every stage, the command and the
 project's own checks, and was not run end to end from a clean checkout: its stages ran one by one.
 
 The project's own checks are the scan shift simulation, the four-state reset check, the trunk report, the idle-power ratio, the
