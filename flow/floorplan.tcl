@@ -36,19 +36,23 @@ foreach inst [$block getInsts] {
 }
 
 # The die steps keep the outline at exactly 4:3 with both edges on the
-# site and track grid.
+# site and track grid. The step count is fixed in the settings; the search
+# below only reports the count that the sizing rule would give now.
 set core_target [expr {($cell_area * $scan_area_factor + $macro_area) / $target_utilization}]
-set steps 1
+set rule_steps 1
 while {1} {
-    set die_width  [expr {$steps * $die_step_x}]
-    set die_height [expr {$steps * $die_step_y}]
-    set core_width  [expr {$die_width - 2 * $core_margin_x}]
-    set core_height [expr {$die_height - 2 * $core_margin_y}]
-    if {$core_width * $core_height >= $core_target} {
+    set w [expr {$rule_steps * $die_step_x - 2 * $core_margin_x}]
+    set h [expr {$rule_steps * $die_step_y - 2 * $core_margin_y}]
+    if {$w * $h >= $core_target} {
         break
     }
-    incr steps
+    incr rule_steps
 }
+set steps $die_steps
+set die_width   [expr {$steps * $die_step_x}]
+set die_height  [expr {$steps * $die_step_y}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -177,8 +181,13 @@ set handle [open $report_dir/floorplan.txt w]
 puts $handle [format "%-24s %12.2f um2" "Cell area"  $cell_area]
 puts $handle [format "%-24s %12.2f um2" "Macro area" $macro_area]
 puts $handle [format "%-24s %12.2f um2" "Core target" $core_target]
+puts $handle [format "%-24s %12d" "Die steps (fixed)" $steps]
+puts $handle [format "%-24s %12d" "Die steps (rule now)" $rule_steps]
 puts $handle [format "%-24s %8.2f x %8.2f um" "Die" $die_width $die_height]
+puts $handle [format "%-24s %12.1f um2" "Die area" [expr {$die_width * $die_height}]]
 puts $handle [format "%-24s %8.2f x %8.2f um" "Core" $core_width $core_height]
+puts $handle [format "%-24s %12.1f %%" "Utilization (logic)" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $handle [format "%-24s %12.1f %%" "Utilization with scan" \
     [expr {100.0 * ($cell_area * $scan_area_factor + $macro_area) / ($core_width * $core_height)}]]
 foreach entry [concat $buffer_column $history_column] {

@@ -84,6 +84,12 @@ set synth_dont_use {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline is fixed at RTL freeze: 632 die steps, which is what the rule
+# below (52% starting utilization, 13% for scan) gave for the ACS_UNITS = 2
+# synthesis. A later netlist keeps it, and the floorplan reports the
+# utilization that results, so that growth of a few cells cannot move the
+# die past its area goal.
+set die_steps           632
 set target_utilization  0.52
 set scan_area_factor    1.13
 set core_margin_x       4.80

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bdm_history #(
-    parameter ACS_UNITS = 4
+    parameter ACS_UNITS = 2
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -5,7 +5,12 @@
 module bdm_rotator #(
     parameter STEP_UP   = 1,
     parameter STEP_HOLD = 1,
-    parameter STEP_DOWN = 1
+    parameter STEP_DOWN = 1,
+    // Pipeline splits that spend the loop cycles left over when ACS_UNITS is
+    // below 4: SPLIT_ROTATE registers the rotation as two partial sums,
+    // SPLIT_STEP registers the resolved stepped sample ahead of its metric.
+    parameter SPLIT_ROTATE = 0,
+    parameter SPLIT_STEP   = 0
 ) (
     input  wire        clk,
     input  wire [3:0]  state,
@@ -78,19 +83,46 @@ wire [17:0] negated_i = booth_i ^ 18'b100100100100100100;
 
 // The offsets carry everything that depends on the symbol alone: the +1 of
 // each negated row, the inverted row signs and the rounding term. Bits below
-// 11 only round.
+// 11 only round. The offset rides with the cosine rows, so that it is read in
+// the same cycle as the digits.
 /* verilator lint_off UNUSEDSIGNAL */
-wire [23:0] rotate_i = rows(booth_i, cosine, 3'd0) + rows(booth_i, cosine, 3'd1) + rows(booth_i, cosine, 3'd2)
+wire [23:0] cosine_i = rows(booth_i, cosine, 3'd0) + rows(booth_i, cosine, 3'd1) + rows(booth_i, cosine, 3'd2)
                      + rows(booth_i, cosine, 3'd3) + rows(booth_i, cosine, 3'd4) + rows(booth_i, cosine, 3'd5)
-                     + rows(booth_q, sine, 3'd0) + rows(booth_q, sine, 3'd1) + rows(booth_q, sine, 3'd2)
-                     + rows(booth_q, sine, 3'd3) + rows(booth_q, sine, 3'd4) + rows(booth_q, sine, 3'd5)
                      + offset_i;
+wire [23:0] sine_i   = rows(booth_q, sine, 3'd0) + rows(booth_q, sine, 3'd1) + rows(booth_q, sine, 3'd2)
+                     + rows(booth_q, sine, 3'd3) + rows(booth_q, sine, 3'd4) + rows(booth_q, sine, 3'd5);
 
-wire [23:0] rotate_q = rows(booth_q, cosine, 3'd0) + rows(booth_q, cosine, 3'd1) + rows(booth_q, cosine, 3'd2)
+wire [23:0] cosine_q = rows(booth_q, cosine, 3'd0) + rows(booth_q, cosine, 3'd1) + rows(booth_q, cosine, 3'd2)
                      + rows(booth_q, cosine, 3'd3) + rows(booth_q, cosine, 3'd4) + rows(booth_q, cosine, 3'd5)
-                     + rows(negated_i, sine, 3'd0) + rows(negated_i, sine, 3'd1) + rows(negated_i, sine, 3'd2)
-                     + rows(negated_i, sine, 3'd3) + rows(negated_i, sine, 3'd4) + rows(negated_i, sine, 3'd5)
                      + offset_q;
+wire [23:0] sine_q   = rows(negated_i, sine, 3'd0) + rows(negated_i, sine, 3'd1) + rows(negated_i, sine, 3'd2)
+                     + rows(negated_i, sine, 3'd3) + rows(negated_i, sine, 3'd4) + rows(negated_i, sine, 3'd5);
+
+wire [23:0] rotate_i;
+wire [23:0] rotate_q;
+
+generate
+    if (SPLIT_ROTATE != 0) begin : rotate_split
+        // S3a: the cosine and sine halves of each output, S3b: their sum
+        reg [23:0] part_cosine_i;
+        reg [23:0] part_sine_i;
+        reg [23:0] part_cosine_q;
+        reg [23:0] part_sine_q;
+
+        always @(posedge clk) begin
+            part_cosine_i <= cosine_i;
+            part_sine_i   <= sine_i;
+            part_cosine_q <= cosine_q;
+            part_sine_q   <= sine_q;
+        end
+
+        assign rotate_i = part_cosine_i + part_sine_i;
+        assign rotate_q = part_cosine_q + part_sine_q;
+    end else begin : rotate_whole
+        assign rotate_i = cosine_i + sine_i;
+        assign rotate_q = cosine_q + sine_q;
+    end
+endgenerate
 /* verilator lint_on UNUSEDSIGNAL */
 
 // The rotated sample fits 13 bits, because the table amplitude is below 2^11.
@@ -245,12 +277,75 @@ function [30:0] stepped;
     end
 endfunction
 
+// ----------------------------------------------------------------------------
+// Stepped branch in two cycles
+// ----------------------------------------------------------------------------
+
+// With SPLIT_STEP, the first cycle resolves r = (P + Q) >> 10 of each part
+// to 15 bits (bit 14 the carry out, bit 13 the sign of z), and the second
+// forms the four sums from r alone. The result equals stepped() bit for bit:
+// the high halves and the low carry of stepped() add up to r modulo 2^15.
+function [14:0] resolved;
+    input [47:0] rows_pq;
+    reg   [24:0] total;
+    begin
+        total    = {1'b0, rows_pq[47:24]} + {1'b0, rows_pq[23:0]};
+        resolved = total[24:10];
+    end
+endfunction
+
+function [30:0] stepped_resolved;
+    input [14:0] r_i;
+    input [14:0] r_q;
+    reg          negative_i;
+    reg          negative_q;
+    reg          top_fix;
+    reg   [14:0] sum;
+    reg   [14:0] difference;
+    reg   [14:0] negated_sum;
+    reg   [14:0] negated_difference;
+    reg   [13:0] metric;
+    reg   [14:0] error;
+    begin
+        negative_i = r_i[13];
+        negative_q = r_q[13];
+        top_fix    = r_i[14] ^ r_i[13] ^ r_q[14] ^ r_q[13];
+
+        sum                = r_i + r_q;
+        difference         = r_q - r_i;
+        negated_sum        = 15'd0 - r_i - r_q;
+        negated_difference = r_i - r_q;
+
+        metric = ({14{~negative_i & ~negative_q}} & sum[13:0])
+               | ({14{negative_i & ~negative_q}} & difference[13:0])
+               | ({14{~negative_i & negative_q}} & negated_difference[13:0])
+               | ({14{negative_i & negative_q}} & negated_sum[13:0]);
+        error  = ({15{~negative_i & ~negative_q}} & difference)
+               | ({15{negative_i & ~negative_q}} & negated_sum)
+               | ({15{~negative_i & negative_q}} & sum)
+               | ({15{negative_i & negative_q}} & negated_difference);
+
+        stepped_resolved = {metric, error[14] ^ top_fix, error[13:0], negative_q, negative_i ^ negative_q};
+    end
+endfunction
+
 generate
     if (STEP_UP != 0) begin : up
         reg [30:0] result;
 
-        always @(posedge clk) begin
-            result <= stepped(step_rows(u_i, u_q, 1'b1), step_rows(u_q, u_i, 1'b0));
+        if (SPLIT_STEP != 0) begin : split
+            reg [14:0] r_i;
+            reg [14:0] r_q;
+
+            always @(posedge clk) begin
+                r_i    <= resolved(step_rows(u_i, u_q, 1'b1));
+                r_q    <= resolved(step_rows(u_q, u_i, 1'b0));
+                result <= stepped_resolved(r_i, r_q);
+            end
+        end else begin : whole
+            always @(posedge clk) begin
+                result <= stepped(step_rows(u_i, u_q, 1'b1), step_rows(u_q, u_i, 1'b0));
+            end
         end
 
         assign up_branch = result;
@@ -261,8 +356,20 @@ generate
     if (STEP_HOLD != 0) begin : hold
         reg [30:0] result;
 
-        always @(posedge clk) begin
-            result <= branch({u_i[12], u_i}, {u_q[12], u_q});
+        if (SPLIT_STEP != 0) begin : split
+            // The hold branch needs no step, only the same cycle count.
+            reg [12:0] held_i;
+            reg [12:0] held_q;
+
+            always @(posedge clk) begin
+                held_i <= u_i;
+                held_q <= u_q;
+                result <= branch({held_i[12], held_i}, {held_q[12], held_q});
+            end
+        end else begin : whole
+            always @(posedge clk) begin
+                result <= branch({u_i[12], u_i}, {u_q[12], u_q});
+            end
         end
 
         assign hold_branch = result;
@@ -273,8 +380,19 @@ generate
     if (STEP_DOWN != 0) begin : down
         reg [30:0] result;
 
-        always @(posedge clk) begin
-            result <= stepped(step_rows(u_i, u_q, 1'b0), step_rows(u_q, u_i, 1'b1));
+        if (SPLIT_STEP != 0) begin : split
+            reg [14:0] r_i;
+            reg [14:0] r_q;
+
+            always @(posedge clk) begin
+                r_i    <= resolved(step_rows(u_i, u_q, 1'b0));
+                r_q    <= resolved(step_rows(u_q, u_i, 1'b1));
+                result <= stepped_resolved(r_i, r_q);
+            end
+        end else begin : whole
+            always @(posedge clk) begin
+                result <= stepped(step_rows(u_i, u_q, 1'b0), step_rows(u_q, u_i, 1'b1));
+            end
         end
 
         assign down_branch = result;

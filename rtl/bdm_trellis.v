@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bdm_trellis #(
-    parameter ACS_UNITS = 4
+    parameter ACS_UNITS = 2
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -48,7 +48,18 @@ localparam BRANCH_WIDTH = 31;
 // A bank must not be rewritten before its last read in the step, nor after
 // the first read of its next step, so the write stage sits at cycle G or G + 1.
 localparam LATENCY     = (GROUPS > 5) ? GROUPS : 5;
-localparam WRITE_DELAY = LATENCY - 5;
+
+// The loop needs five stages. Cycles beyond five (one at N = 3, three at
+// N = 2) split the longest stages, in this order: the add-compare-select,
+// the rotation, the step. N = 1 is outside the accepted range.
+localparam EXTRA        = LATENCY - 5;
+localparam SPLIT_ACS    = (EXTRA >= 1) ? 1 : 0;
+localparam SPLIT_ROTATE = (EXTRA >= 2) ? 1 : 0;
+localparam SPLIT_STEP   = (EXTRA >= 3) ? 1 : 0;
+
+// Cycles that the path metrics wait beside the rotators for the split stages
+// ahead of the add-compare-select
+localparam STATE_DELAY  = SPLIT_ROTATE + SPLIT_STEP;
 
 localparam [31:0] FRAME_VALUE  = FRAME;
 localparam [31:0] GROUPS_VALUE = GROUPS;
@@ -59,8 +70,9 @@ localparam [PHASE_WIDTH-1:0] HALF_PHASE   = GROUPS_VALUE[PHASE_WIDTH-1:0];
 localparam [2:0]             LAST_GROUP   = GROUPS_VALUE[2:0] - 1'b1;
 localparam [3:0]             GROUP_STATES = UNITS_VALUE[3:0];
 
-// Stage ages in cycles after S1
-localparam [31:0] S4_AGE     = 3;
+// Stage ages in cycles after S1. The charge stage registers the path
+// metrics less the step cost, one cycle ahead of the add-compare-select.
+localparam [31:0] CHARGE_AGE = 3 + STATE_DELAY;
 localparam [31:0] WRITE_AGE  = LATENCY - 1;
 localparam [31:0] SEARCH_AGE = LATENCY;
 
@@ -334,14 +346,14 @@ end
 // Rotators and predecessor pipeline
 // ============================================================================
 
-wire s4_slot = phase_slot(entry_phase(phase, S4_AGE[PHASE_WIDTH-1:0]));
+wire charge_slot = phase_slot(entry_phase(phase, CHARGE_AGE[PHASE_WIDTH-1:0]));
 
-wire [17:0] s4_step_cost = {8'd0, (s4_slot ? slot_step_cost[19:10] : slot_step_cost[9:0])};
+wire [17:0] charge_step_cost = {8'd0, (charge_slot ? slot_step_cost[19:10] : slot_step_cost[9:0])};
 
 reg [2:0] gain;
 
 always @(posedge clk) begin
-    gain <= s4_slot ? slot_gain[5:3] : slot_gain[2:0];
+    gain <= charge_slot ? slot_gain[5:3] : slot_gain[2:0];
 end
 
 // Unit u takes the up branch of window entry u, the hold branch of entry
@@ -357,6 +369,7 @@ wire [WINDOW*10-1:0]          fine_phases;
 wire [3:0] group_first = {1'b0, read_group} * GROUP_STATES;
 
 genvar w;
+genvar d;
 generate
     for (w = 0; w < WINDOW; w = w + 1) begin : rotators
         localparam [31:0] ENTRY_VALUE  = (w + STATES - 1) % STATES;
@@ -373,9 +386,11 @@ generate
         /* verilator lint_on UNUSEDSIGNAL */
 
         bdm_rotator #(
-            .STEP_UP   (w < UNITS),
-            .STEP_HOLD (w >= 1 && w <= UNITS),
-            .STEP_DOWN (w >= 2)
+            .STEP_UP      (w < UNITS),
+            .STEP_HOLD    (w >= 1 && w <= UNITS),
+            .STEP_DOWN    (w >= 2),
+            .SPLIT_ROTATE (SPLIT_ROTATE),
+            .SPLIT_STEP   (SPLIT_STEP)
         ) u_rotator (
             .clk         (clk),
             .state       (coarse),
@@ -393,22 +408,46 @@ generate
         reg [STATE_WIDTH-1:0] s2_state;
         reg [STATE_WIDTH-1:0] s3_state;
         reg [STATE_WIDTH-1:0] s4_state;
+        wire [STATE_WIDTH-1:0] charge_state;
         reg [9:0]             s5_phase;
 
         always @(posedge clk) begin
             s2_state <= window[w*STATE_WIDTH +: STATE_WIDTH];
             s3_state <= s2_state;
             s4_state <= s3_state;
-            s5_phase <= s4_state[11:2];
+        end
+
+        if (STATE_DELAY == 0) begin : state_now
+            assign charge_state = s4_state;
+        end else begin : state_wait
+            // Stage d holds the state d + 1 cycles after S4.
+            reg [STATE_DELAY*STATE_WIDTH-1:0] waiting;
+
+            always @(posedge clk) begin
+                waiting[0 +: STATE_WIDTH] <= s4_state;
+            end
+
+            for (d = 1; d < STATE_DELAY; d = d + 1) begin : stages
+                always @(posedge clk) begin
+                    waiting[d*STATE_WIDTH +: STATE_WIDTH] <= waiting[(d-1)*STATE_WIDTH +: STATE_WIDTH];
+                end
+            end
+
+            assign charge_state = waiting[(STATE_DELAY-1)*STATE_WIDTH +: STATE_WIDTH];
+        end
+
+        always @(posedge clk) begin
+            s5_phase <= charge_state[11:2];
         end
 
         assign fine_phases[w*10 +: 10] = s5_phase;
 
-        // The step cost is charged in S4, one base per branch that this
-        // entry feeds, so S5 adds only the branch metric.
-        wire [17:0] path    = s4_state[29:12];
-        wire [1:0]  wrap    = s4_state[1:0];
-        wire [17:0] charged = path - s4_step_cost;
+        // The step cost is charged one cycle ahead of the add-compare-select,
+        // one base per branch that this entry feeds, so that stage adds only
+        // the branch metric.
+        wire [17:0] path    = charge_state[29:12];
+        wire [1:0]  wrap    = charge_state[1:0];
+        wire [17:0] charged = path - charge_step_cost;
 
         if (w < UNITS) begin : up
             reg [17:0] base;
@@ -455,7 +494,10 @@ wire [4*UNITS-1:0]           acs_nibbles;
 genvar u;
 generate
     for (u = 0; u < UNITS; u = u + 1) begin : units
-        bdm_acs u_acs (
+        bdm_acs #(
+            .SPLIT       (SPLIT_ACS)
+        ) u_acs (
+            .clk         (clk),
             .hold_base   (hold_bases[u*18 +: 18]),
             .up_base     (up_bases[u*18 +: 18]),
             .down_base   (down_bases[u*18 +: 18]),
@@ -476,30 +518,8 @@ endgenerate
 // State write and history output
 // ============================================================================
 
-wire [UNITS*STATE_WIDTH-1:0] write_states;
-wire [4*UNITS-1:0]           write_nibbles;
-
-generate
-    if (WRITE_DELAY == 0) begin : direct_write
-        assign write_states  = acs_states;
-        assign write_nibbles = acs_nibbles;
-    end else begin : delayed_write
-        reg [UNITS*STATE_WIDTH-1:0] state_delay  [0:WRITE_DELAY-1];
-        reg [4*UNITS-1:0]           nibble_delay [0:WRITE_DELAY-1];
-
-        always @(posedge clk) begin
-            state_delay[0]  <= acs_states;
-            nibble_delay[0] <= acs_nibbles;
-            for (k = 1; k < WRITE_DELAY; k = k + 1) begin
-                state_delay[k]  <= state_delay[k-1];
-                nibble_delay[k] <= nibble_delay[k-1];
-            end
-        end
-
-        assign write_states  = state_delay[WRITE_DELAY-1];
-        assign write_nibbles = nibble_delay[WRITE_DELAY-1];
-    end
-endgenerate
+wire [UNITS*STATE_WIDTH-1:0] write_states  = acs_states;
+wire [4*UNITS-1:0]           write_nibbles = acs_nibbles;
 
 wire                   write_valid = valid_pipe[LATENCY-2];
 wire [PHASE_WIDTH-1:0] write_entry = entry_phase(phase, WRITE_AGE[PHASE_WIDTH-1:0]);

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module natoma_bdm #(
-    parameter ACS_UNITS = 4
+    parameter ACS_UNITS = 2
 ) (
     // clocks and resets
     input  wire        clk_core,

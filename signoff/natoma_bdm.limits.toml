@@ -56,8 +56,16 @@ modes     = ["func"]
 input_ns  = [0.0, 6.75]
 output_ns = [0.0, 6.75]
 
-# Throughput: one symbol per four clk_core cycles, 33 Msymbol/s
+# Throughput: one symbol per 16/N clk_core cycles; N = 2 ACS units, so eight
+# cycles, 16.7 Msymbol/s less 1% for burst overhead
 
 [[goal]]
 figure = "bench_symbol_rate_msps"
-min    = 33.0
+min    = 16.5
+
+# Outline fixed at RTL freeze: 4:3 at 52% starting utilization of the N = 2
+# synthesis, die 2123.52 x 1592.64 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3382003
