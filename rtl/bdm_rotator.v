@@ -83,47 +83,51 @@ wire [17:0] negated_i = booth_i ^ 18'b100100100100100100;
 
 // The offsets carry everything that depends on the symbol alone: the +1 of
 // each negated row, the inverted row signs and the rounding term. Bits below
-// 11 only round. The offset rides with the cosine rows, so that it is read in
-// the same cycle as the digits.
+// 11 only round.
+wire [23:0] rows_i [0:12];
+wire [23:0] rows_q [0:12];
+
+genvar row;
+generate
+    for (row = 0; row < 6; row = row + 1) begin : products
+        assign rows_i[row]     = rows(booth_i, cosine, row[2:0]);
+        assign rows_i[row + 6] = rows(booth_q, sine, row[2:0]);
+        assign rows_q[row]     = rows(booth_q, cosine, row[2:0]);
+        assign rows_q[row + 6] = rows(negated_i, sine, row[2:0]);
+    end
+endgenerate
+
+assign rows_i[12] = offset_i;
+assign rows_q[12] = offset_q;
+
 /* verilator lint_off UNUSEDSIGNAL */
-wire [23:0] cosine_i = rows(booth_i, cosine, 3'd0) + rows(booth_i, cosine, 3'd1) + rows(booth_i, cosine, 3'd2)
-                     + rows(booth_i, cosine, 3'd3) + rows(booth_i, cosine, 3'd4) + rows(booth_i, cosine, 3'd5)
-                     + offset_i;
-wire [23:0] sine_i   = rows(booth_q, sine, 3'd0) + rows(booth_q, sine, 3'd1) + rows(booth_q, sine, 3'd2)
-                     + rows(booth_q, sine, 3'd3) + rows(booth_q, sine, 3'd4) + rows(booth_q, sine, 3'd5);
-
-wire [23:0] cosine_q = rows(booth_q, cosine, 3'd0) + rows(booth_q, cosine, 3'd1) + rows(booth_q, cosine, 3'd2)
-                     + rows(booth_q, cosine, 3'd3) + rows(booth_q, cosine, 3'd4) + rows(booth_q, cosine, 3'd5)
-                     + offset_q;
-wire [23:0] sine_q   = rows(negated_i, sine, 3'd0) + rows(negated_i, sine, 3'd1) + rows(negated_i, sine, 3'd2)
-                     + rows(negated_i, sine, 3'd3) + rows(negated_i, sine, 3'd4) + rows(negated_i, sine, 3'd5);
-
 wire [23:0] rotate_i;
 wire [23:0] rotate_q;
+/* verilator lint_on UNUSEDSIGNAL */
 
 generate
     if (SPLIT_ROTATE != 0) begin : rotate_split
-        // S3a: the cosine and sine halves of each output, S3b: their sum
-        reg [23:0] part_cosine_i;
-        reg [23:0] part_sine_i;
-        reg [23:0] part_cosine_q;
-        reg [23:0] part_sine_q;
+        // S3a reduces the thirteen rows to a carry-save pair, S3b adds the
+        // pair. Only the carry-propagate add waits for the second cycle.
+        reg [47:0] pair_i;
+        reg [47:0] pair_q;
 
         always @(posedge clk) begin
-            part_cosine_i <= cosine_i;
-            part_sine_i   <= sine_i;
-            part_cosine_q <= cosine_q;
-            part_sine_q   <= sine_q;
+            pair_i <= reduce13(rows_i[0], rows_i[1], rows_i[2], rows_i[3], rows_i[4], rows_i[5], rows_i[6],
+                               rows_i[7], rows_i[8], rows_i[9], rows_i[10], rows_i[11], rows_i[12]);
+            pair_q <= reduce13(rows_q[0], rows_q[1], rows_q[2], rows_q[3], rows_q[4], rows_q[5], rows_q[6],
+                               rows_q[7], rows_q[8], rows_q[9], rows_q[10], rows_q[11], rows_q[12]);
         end
 
-        assign rotate_i = part_cosine_i + part_sine_i;
-        assign rotate_q = part_cosine_q + part_sine_q;
+        assign rotate_i = pair_i[47:24] + pair_i[23:0];
+        assign rotate_q = pair_q[47:24] + pair_q[23:0];
     end else begin : rotate_whole
-        assign rotate_i = cosine_i + sine_i;
-        assign rotate_q = cosine_q + sine_q;
+        assign rotate_i = rows_i[0] + rows_i[1] + rows_i[2] + rows_i[3] + rows_i[4] + rows_i[5] + rows_i[6]
+                        + rows_i[7] + rows_i[8] + rows_i[9] + rows_i[10] + rows_i[11] + rows_i[12];
+        assign rotate_q = rows_q[0] + rows_q[1] + rows_q[2] + rows_q[3] + rows_q[4] + rows_q[5] + rows_q[6]
+                        + rows_q[7] + rows_q[8] + rows_q[9] + rows_q[10] + rows_q[11] + rows_q[12];
     end
 endgenerate
-/* verilator lint_on UNUSEDSIGNAL */
 
 // The rotated sample fits 13 bits, because the table amplitude is below 2^11.
 reg [12:0] u_i;
@@ -170,6 +174,29 @@ endfunction
 // 1019 a + 100 b + 512 (or - 100 b) as a carry-save pair. The terms
 // -4a and -a (and -64b, -32b, -4b) enter inverted, and their +1 corrections
 // ride in the empty low bits of the first and last rows with the rounding.
+// Thirteen rows to a carry-save pair in five levels of 3:2 compressors,
+// modulo 2^24
+function [47:0] reduce13;
+    input [23:0] a0, a1, a2, a3, a4, a5, a6, a7, a8, a9, a10, a11, a12;
+    reg   [47:0] b0, b1, b2, b3;
+    reg   [47:0] c0, c1, c2;
+    reg   [47:0] d0, d1;
+    reg   [47:0] e0;
+    begin
+        b0 = compress(a0, a1, a2);
+        b1 = compress(a3, a4, a5);
+        b2 = compress(a6, a7, a8);
+        b3 = compress(a9, a10, a11);
+        c0 = compress(b0[47:24], b0[23:0], b1[47:24]);
+        c1 = compress(b1[23:0], b2[47:24], b2[23:0]);
+        c2 = compress(b3[47:24], b3[23:0], a12);
+        d0 = compress(c0[47:24], c0[23:0], c1[47:24]);
+        d1 = compress(c1[23:0], c2[47:24], c2[23:0]);
+        e0 = compress(d0[47:24], d0[23:0], d1[47:24]);
+        reduce13 = compress(e0[47:24], e0[23:0], d1[23:0]);
+    end
+endfunction
+
 function [47:0] step_rows;
     input [12:0] a;
     input [12:0] b;

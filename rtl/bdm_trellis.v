@@ -346,9 +346,20 @@ end
 // Rotators and predecessor pipeline
 // ============================================================================
 
-wire charge_slot = phase_slot(entry_phase(phase, CHARGE_AGE[PHASE_WIDTH-1:0]));
+localparam [31:0] COST_AGE = CHARGE_AGE - 1;
 
-wire [17:0] charge_step_cost = {8'd0, (charge_slot ? slot_step_cost[19:10] : slot_step_cost[9:0])};
+wire charge_slot = phase_slot(entry_phase(phase, CHARGE_AGE[PHASE_WIDTH-1:0]));
+wire cost_slot   = phase_slot(entry_phase(phase, COST_AGE[PHASE_WIDTH-1:0]));
+
+// The step cost is picked a cycle early, since the frame phase fans out
+// across the whole loop. A slot's cost holds for its whole burst.
+reg [9:0] charge_cost;
+
+always @(posedge clk) begin
+    charge_cost <= cost_slot ? slot_step_cost[19:10] : slot_step_cost[9:0];
+end
+
+wire [17:0] charge_step_cost = {8'd0, charge_cost};
 
 reg [2:0] gain;
 
