@@ -171,4 +171,12 @@ signoff-run: finish
 
 signoff: signoff-run own-checks
 
+# The README's picture: placed cells coloured by region, with the clk_core
+# trunk drawn over them.
+.PHONY: picture
+picture: runs/$(DESIGN)_layout.png
+
+runs/$(DESIGN)_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
+	openroad -python -exit -no_init scripts/layout_picture.py $(BUILD)/final.odb $@
+
 -include scripts/checks.mk

@@ -15,19 +15,20 @@ The block is built flat as ``natoma_bdm`` in IHP SG13G2. The hub chip carries fo
 
 The main figures are listed below.
 
-======================================  ====================================================
+======================================  ==================================================================
 Item                                    Value
-======================================  ====================================================
+======================================  ==================================================================
 Core clock (clk_core)                   133.3 MHz (7.5 ns)
 Register clock (clk_cfg)                66.7 MHz, edge-aligned to clk_core
 Decoder clock (clk_fec)                 100 MHz, asynchronous
-Sustained rate, 512-symbol bursts       one symbol per four clk_core cycles (33.3 Msymbol/s)
+ACS units (ACS_UNITS)                   2 (2 to 4 accepted, 4 planned)
+Sustained rate, 512-symbol bursts       one symbol per 8 clk_core cycles with two slots (16.7 Msymbol/s)
+Throughput goal                         16.5 Msymbol/s on the sustained workload
 Burst length                            1 to 512 symbols
 Phase states                            16 over one quadrant, 5.625 degrees apart
-ACS units (ACS_UNITS)                   4 (2 to 4 accepted)
 Memories                                4 x 256x48 burst buffers, 6 x 256x64 history
-Standard cells                          about 32,000
-======================================  ====================================================
+Standard cells                          64,566 synthesized (about 32,000 planned with four ACS units)
+======================================  ==================================================================
 
 2. Operation
 ============
@@ -165,34 +166,48 @@ phase, and in rare cases near a decision boundary its quadrant can differ from t
 4. Trellis schedule
 ===================
 
-The N ACS units process states N g to N g + N - 1 in cycle g of a step, so a step takes G = ceil(16 / N) cycles. With N = 4 the
-survivor loop has the five stages below.
+The N ACS units process states N g to N g + N - 1 in cycle g of a step, so a step takes G = ceil(16 / N) cycles. Two bursts
+are interleaved, one in each half of a 2G-cycle frame, and each has its own bank of the state file. A bank is read in cycles 0
+to G - 1 of its step and its first write becomes visible in cycle L, the loop latency. The first write must follow the last
+read and the last write must precede the next read at 2G, so G <= L <= G + 1. The loop also needs five stages, so
+L = max(G, 5), and no bypass is needed.
 
-=======  ====================================================================
-Stage    Work
-=======  ====================================================================
-S1       window read of predecessors 4g - 1 to 4g + 4, predecessor angles
-S2       sine and cosine lookup
-S3       complex rotation
-S4       step rotation, decision, branch metric, phase error
-S5       add, three-way compare, select, fine phase update, state write
-=======  ====================================================================
+The block is built with N = 2, so G = 8 and L = 8. Its survivor loop has the eight stages below. The age counts cycles after
+S1, and group g enters S1 in cycle g of the step.
 
-A bank is read in cycles 0 to G - 1 of its step and its first write becomes visible in cycle L, the loop latency. The first
-write must follow the last read and the last write must precede the next read at 2G, so G <= L <= G + 1. With N = 4, L = 5 and
-no bypass is needed. Two bursts are interleaved, one in each half of a 2G-cycle frame, and each has its own bank. The parameter
+=====  ===  ======================================================================================================
+Stage  Age  Work
+=====  ===  ======================================================================================================
+S1     0    window read of predecessors 2g - 1 to 2g + 2, predecessor angles
+S2     1    sine and cosine lookup
+S3     2    first half of the rotation, the twelve partial products and the offset reduced to a carry-save pair
+S4     3    second half of the rotation, the carry-save pair added to u
+S5     4    step rotation of the up and down branches resolved to z (section 3.3), while the hold branch waits
+S6     5    decision, branch metric and phase error of each branch, path metrics charged with the step cost
+S7     6    add, with the three candidates, the three compares and the three fine phase updates registered
+S8     7    select, wrap and state write
+=====  ===  ======================================================================================================
+
+The write of group 0 becomes visible in cycle 8, one cycle after the last read of the step, and the write of group 7 in
+cycle 15, one cycle before the next step reads group 0. With N = 4 (L = 5) the same work takes five stages, in which S3 holds
+the whole rotation, S4 the step rotation with the decision, branch metric and phase error, and S5 the add, compare, select,
+fine phase update and state write. With N = 3 (L = 6) only the add-compare-select is split, as in S7 and S8. The parameter
 options are listed below.
 
-===========  =====  =====  =============================  ==========================
-ACS_UNITS    G      L      Cycles per symbol (two slots)  Rate at 133.3 MHz
-===========  =====  =====  =============================  ==========================
-4            4      5      4                              33.3 Msymbol/s
-3            6      6      6                              22.2 Msymbol/s
-2            8      8      8                              16.7 Msymbol/s
-===========  =====  =====  =============================  ==========================
+===========  =====  =====  ==================================  =============================  ==================
+ACS_UNITS    G      L      Stages split inside the loop        Cycles per symbol (two slots)  Rate at 133.3 MHz
+===========  =====  =====  ==================================  =============================  ==================
+4            4      5      none                                4                              33.3 Msymbol/s
+3            6      6      add-compare-select                  6                              22.2 Msymbol/s
+2            8      8      add-compare-select, rotation, step  8                              16.7 Msymbol/s
+===========  =====  =====  ==================================  =============================  ==================
 
 With N = 3 the 16 states do not fit 16/3 cycles, because state 15 would be read after state 0 is rewritten (L = 5) or
 written after the next step's first read (L = 6 with G = 5). N = 3 therefore takes 6 cycles a step.
+
+After the last step of a burst, the final state search of section 3.4 reads each group at age L, one cycle after its write.
+With N = 2 group 7 is searched in cycle 15 of that step, the slot reports done in cycle 16 and the tracer can start in
+cycle 18. The slot's next burst enters S1 in cycle 32 at the earliest, two frames after the last step.
 
 5. Scheduling and throughput
 ============================
@@ -217,34 +232,41 @@ The budget for back-to-back 512-symbol bursts is worked out below.
 =======================================================  ================
 Stage                                                    Cycles per burst
 =======================================================  ================
-Trellis share (two bursts interleaved, 8 cycles a step)  2,048
+Trellis share (G = 8, two bursts in a 16-cycle frame)    4,096
 Backward pass (two cycles a symbol)                      1,024
 Forward pass, limited by the FIFO read (0.75 per cycle)  683
 Output total, must stay under the trellis share          1,707
 =======================================================  ================
 
-Four buffers and six macros cover one burst filling, two searched and one traced. A slot restart may cost at most 20 cycles a
-burst for the sustained rate to stay above 33.0 Msymbol/s.
+Four buffers and six macros cover one burst filling, two searched and one traced. A slot that finishes a burst starts its next
+one frame later than a continuous search would (section 4), which costs 8 cycles a burst with two slots, so back-to-back
+bursts take 4,104 cycles each (16.63 Msymbol/s). The 16.5 Msymbol/s goal allows at most 41 cycles a burst above the trellis
+share.
 
 5.3 Mixed lengths
 -----------------
 
 Mixed lengths add per-burst overhead, and a short burst keeps its buffer until the longer burst ahead of it has been traced.
-The rates below come from the cycle-level scheduler model (model/scheduler_model.py, with a slot restart of 4 cycles and a
-tracer start of 4 cycles). They are limited by the four buffers and arrival order, not by the history macros.
+The rates below come from the cycle-level scheduler model (model/scheduler_model.py) with N = 2, the loop latency of 8, a
+slot restart of 4 cycles and a tracer start of 4 cycles. They are limited by the trellis slots and the four buffers, not by
+the history macros, for which fewer than 0.1% of the random mix's steps wait.
 
-====================  ===============  ==================
-Burst lengths         Msymbol/s        Cycles per symbol
-====================  ===============  ==================
-512 back to back      33.27            4.01
-512 and 64 in turn    24.30            5.49
-512 and 16 in turn    22.28            5.99
-512 and 1 in turn     21.65            6.16
-random 1 to 512       28.43            4.69
-1 only                10.26            13.0
-====================  ===============  ==================
+=============================  ===============  ==================
+Burst lengths                  Msymbol/s        Cycles per symbol
+=============================  ===============  ==================
+512 back to back               16.63            8.02
+512 and 64 in turn             14.75            9.04
+512 and 16 in turn             13.52            9.86
+512 and 1 in turn              13.13            10.15
+random 1 to 512                15.96            8.35
+1 only                         8.33             16.0
+bench mixed case (20 bursts)   13.59            9.81
+=============================  ===============  ==================
 
-No mix deadlocks. With only 1-symbol bursts the tracer's fixed cost of about 13 cycles a burst sets the rate.
+No mix deadlocks. With only 1-symbol bursts each slot takes a new burst every second frame (32 cycles), which sets the rate at
+16 cycles a burst, and the tracer's fixed cost of about 13 cycles a burst stays within it. The bench's mixed case holds 20
+bursts of 1 to 512 symbols, and its rate is taken from the end of the second burst to the end of the last, as the bench
+measures it.
 
 5.4 Step cost and loop gain
 ---------------------------
@@ -374,23 +396,40 @@ The outline is rectangular at 4:3 and sized for 52% starting utilization. The pl
 which gives a core of about 2.68 mm\ :sup:`2`, or 1,890 x 1,418 um. The first synthesis replaces the estimate, and the outline
 is fixed at RTL freeze.
 
-The RTL was frozen at commit 5e7077c. Its synthesis (run place-1) gave the figures below, and the outline follows from them
-with the 13% that scan replacement adds to the cell area.
+The first synthesis of the full RTL with four ACS units (commit 5e7077c, run place-1) counted 83,552 cells, 2.6 times the
+planned 32,000. Six exact 12 x 12 complex rotations in the trellis, with the NCO's and the output rotation's, take most of it.
+The number of ACS units is set within its accepted range of 2 to 4 to come nearest the planned size, which gives N = 2, and the
+planned size is corrected to the N = 2 count. Nothing is added or removed to reach a size. The synthesis figures
+(flow/synth.tcl, slow-corner cells) are listed below.
 
-=====================================  ==========================================
+============================================  ========  ===================  =============  ======
+Netlist                                       Cells     Cell area            Trellis cells  Flops
+============================================  ========  ===================  =============  ======
+N = 4                                         83,552    0.971 mm\ :sup:`2`   57,747         5,506
+N = 2, added loop cycles as a write delay     65,746    0.786 mm\ :sup:`2`   40,023
+N = 2, added loop cycles inside the loop      64,566    0.810 mm\ :sup:`2`   39,246         5,903
+============================================  ========  ===================  =============  ======
+
+The last row is the current RTL. Sign-off accepts at most 96,000 synthesized cells, 1.5 times the 64,000 of the sign-off
+limits.
+
+The outline was derived from the first N = 2 synthesis at 52% starting utilization, with the 13% that scan replacement adds to
+the cell area, and came to 632 die steps. It is fixed in the flow settings at RTL freeze and is not derived again from later
+netlists, because that die held only while the cell area stayed below about 0.789 mm\ :sup:`2`, and one more step would have
+taken it past its area goal. The floorplan reports the utilization that results. The outline is listed below.
+
+=====================================  ====================================================
 Item                                   Value
-=====================================  ==========================================
-Synthesized cells                      83,552 (5,506 flops)
-Synthesized cell area                  0.971 mm\ :sup:`2`
+=====================================  ====================================================
+Die steps                              632, fixed in the flow settings
+Die (4:3)                              2,123.52 x 1,592.64 um (3,382,002.9 um\ :sup:`2`)
+Die area goal                          at most 3,382,003 um\ :sup:`2`
+Core                                   2,113.92 x 1,577.52 um (3.335 mm\ :sup:`2`)
 Macro area                             0.842 mm\ :sup:`2`
-Core at 52% starting utilization       3.74 mm\ :sup:`2`
-Die (4:3)                              2,247.84 x 1,685.88 um (3.79 mm\ :sup:`2`)
-Core                                   2,238.24 x 1,670.76 um
-=====================================  ==========================================
+Utilization with scan                  52.7% with the current synthesis
+=====================================  ====================================================
 
-The cell count is 2.6 times the planned 32,000. Six exact 12 x 12 complex rotations in the trellis, with the NCO's and the output
-rotation's, take most of it, and the trellis alone has 57,747 cells. The plan coordinates in sections 7.3 and 8.2 scale with
-the outline.
+The plan coordinates in sections 7.3 and 8.2 scale with the outline.
 
 8.2 Regions
 -----------

@@ -26,8 +26,7 @@ FREE, FILL, READY, SEARCH, DONE, TRACE = "FREE", "FILL", "READY", "SEARCH", "DON
 
 @dataclass
 class Timing:
-    acs_units: int = 4
-    loop_latency: int = 5
+    acs_units: int = 2
     fill_latency: int = 7
     slot_restart: int = 4
     final_state: int = 1
@@ -41,6 +40,12 @@ class Timing:
     @property
     def step_cycles(self):
         return -(-16 // self.acs_units)
+
+    # The state write of a bank lands in cycle G or G + 1 of its step, and
+    # the loop needs five stages, so L = max(G, 5) as in the trellis.
+    @property
+    def loop_latency(self):
+        return max(self.step_cycles, 5)
 
 
 class Burst:
@@ -258,6 +263,11 @@ def workloads(seed):
     ]
 
 
+# Lengths of the bench's mixed case, whose rate the bench measures from the
+# end of burst 1 to the end of the last burst
+BENCH_MIXED = [512, 64, 512, 64, 512, 1, 512, 64, 1, 1, 512, 16, 512, 64, 512, 1, 64, 512, 64, 512]
+
+
 def stress(timing, seeds):
     """Random lengths with a randomly stalling decoder; a hang raises Deadlock."""
     bursts = 0
@@ -273,7 +283,7 @@ def stress(timing, seeds):
 
 def main():
     parser = argparse.ArgumentParser(description="Cycle-level scheduler throughput at 133.33 MHz")
-    parser.add_argument("--acs-units", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--acs-units", type=int, default=Timing.acs_units, choices=(2, 3, 4))
     parser.add_argument("--slot-restart", type=int, default=Timing.slot_restart)
     parser.add_argument("--trace-start", type=int, default=Timing.trace_start)
     parser.add_argument("--forward-start", type=int, default=Timing.forward_start)
@@ -286,8 +296,9 @@ def main():
                     trace_start=options.trace_start, forward_start=options.forward_start,
                     fill_latency=options.fill_latency)
 
-    print("ACS units %d, %d cycles a step, slot restart %d, trace start %d, forward start %d, fill latency %d"
-          % (timing.acs_units, timing.step_cycles, timing.slot_restart, timing.trace_start,
+    print("ACS units %d, %d cycles a step, loop latency %d, slot restart %d, trace start %d, forward start %d, "
+          "fill latency %d"
+          % (timing.acs_units, timing.step_cycles, timing.loop_latency, timing.slot_restart, timing.trace_start,
              timing.forward_start, timing.fill_latency))
     print()
     print("%-18s %7s %8s %9s %9s %7s %7s %7s %7s %7s"
@@ -300,6 +311,10 @@ def main():
               % (name, len(lengths), sum(lengths), rate, 1000.0 / (rate * CORE_PERIOD_NS),
                  100 * result["slot_busy"][0], 100 * result["slot_busy"][1],
                  100 * result["tracer_busy"], 100 * result["input_blocked"], result["stalled_steps"]))
+    result = simulate(BENCH_MIXED, timing)
+    rate = steady_rate(result, 2)
+    print("%-18s %7d %8d %9.2f %9.3f" % ("bench mixed case", len(BENCH_MIXED), sum(BENCH_MIXED), rate,
+                                          1000.0 / (rate * CORE_PERIOD_NS)))
     print()
     print("held: cycles with a frequency beat waiting for a free buffer")
     print("skips: trellis steps skipped for want of a free history macro")
