@@ -27,7 +27,7 @@ Throughput goal                         16.5 Msymbol/s on the sustained workload
 Burst length                            1 to 512 symbols
 Phase states                            16 over one quadrant, 5.625 degrees apart
 Memories                                4 x 256x48 burst buffers, 6 x 256x64 history
-Standard cells                          64,566 synthesized (about 32,000 planned with four ACS units)
+Standard cells                          66,615 synthesized (about 32,000 planned with four ACS units)
 ======================================  ==================================================================
 
 2. Operation
@@ -408,9 +408,11 @@ Netlist                                       Cells     Cell area            Tre
 N = 4                                         83,552    0.971 mm\ :sup:`2`   57,747         5,506
 N = 2, added loop cycles as a write delay     65,746    0.786 mm\ :sup:`2`   40,023
 N = 2, added loop cycles inside the loop      64,566    0.810 mm\ :sup:`2`   39,246         5,903
+N = 2, rotation as a carry-save reduction     66,615    0.817 mm\ :sup:`2`   41,063         5,881
 ============================================  ========  ===================  =============  ======
 
-The last row is the current RTL. Sign-off accepts at most 96,000 synthesized cells, 1.5 times the 64,000 of the sign-off
+The last row is the RTL frozen at commit d9c6472 (run place-8). Its loop stages have at least 1.2 ns of slack at the slow
+corner after placement (section 4). Sign-off accepts at most 96,000 synthesized cells, 1.5 times the 64,000 of the sign-off
 limits.
 
 The outline was derived from the first N = 2 synthesis at 52% starting utilization, with the 13% that scan replacement adds to
@@ -426,7 +428,7 @@ Die (4:3)                              2,123.52 x 1,592.64 um (3,382,002.9 um\ :
 Die area goal                          at most 3,382,003 um\ :sup:`2`
 Core                                   2,113.92 x 1,577.52 um (3.335 mm\ :sup:`2`)
 Macro area                             0.842 mm\ :sup:`2`
-Utilization with scan                  52.7% with the current synthesis
+Utilization with scan                  53.0% with the frozen RTL (run place-8)
 =====================================  ====================================================
 
 The plan coordinates in sections 7.3 and 8.2 scale with the outline.
