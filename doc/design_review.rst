@@ -73,11 +73,11 @@ Item   Severity  Failing case                                                Fix
 =====  ========  ==========================================================  ==========================================================  ==============================================
 R3-1   high      Outline derived again from each netlist: the N = 2 die of   Outline fixed in the flow settings at 632 die steps, the    die_area_um2 goal in the sign-off limits, and
                  632 steps is 0.1 um2 under its 3,382,003 um2 goal, and      floorplan reports the utilization that results              the floorplan of the frozen RTL (0.817 mm2,
-                 about 3,000 um2 of cell growth moves it one step to                                                                     run place-8) at 632 steps and 53.0% with scan,
+                 about 3,000 um2 of cell growth moves it one step to                                                                     run place-10) at 632 steps and 53.0% with scan,
                  3,392,714 um2                                                                                                           where the rule would now give 638 steps
 R3-2   medium    The three added loop cycles were a bare write delay after   Added cycles split the add-compare-select, the rotation     bench bit-exact at 16.63 Msymbol/s, and the
                  bdm_acs, so S5 kept the add-compare-select and fine phase   and the step inside the loop (specification, section 4)     stage slack at the slow corner after placement
-                 update that missed by 0.30 ns on route-2                                                                                (run place-8): S3 +1.27, S4 +2.52, S5 +1.75,
+                 update that missed by 0.30 ns on route-2                                                                                (run place-10): S3 +1.27, S4 +2.52, S5 +1.75,
                                                                                                                                          S6 +2.34, S7 +1.23, S8 +1.30 ns
 R3-3   low       Scheduler model kept a loop latency of 5 at N = 2, so its   Model derives L = max(G, 5) as the trellis does, mixed      bench at N = 2: group 7 searched in cycle 15,
                  search drain was 14 cycles against the RTL's 17             length table regenerated (specification, section 5.3)       slot done 16, tracer start 18, and model 13.59

@@ -411,7 +411,7 @@ N = 2, added loop cycles inside the loop      64,566    0.810 mm\ :sup:`2`   39,
 N = 2, rotation as a carry-save reduction     66,615    0.817 mm\ :sup:`2`   41,063         5,881
 ============================================  ========  ===================  =============  ======
 
-The last row is the RTL frozen at commit d9c6472 (run place-8). Its loop stages have at least 1.2 ns of slack at the slow
+The last row is the RTL frozen at commit d9c6472 (run place-10). Its loop stages have at least 1.2 ns of slack at the slow
 corner after placement (section 4). Sign-off accepts at most 96,000 synthesized cells, 1.5 times the 64,000 of the sign-off
 limits.
 
@@ -428,7 +428,7 @@ Die (4:3)                              2,123.52 x 1,592.64 um (3,382,002.9 um\ :
 Die area goal                          at most 3,382,003 um\ :sup:`2`
 Core                                   2,113.92 x 1,577.52 um (3.335 mm\ :sup:`2`)
 Macro area                             0.842 mm\ :sup:`2`
-Utilization with scan                  53.0% with the frozen RTL (run place-8)
+Utilization with scan                  53.0% with the frozen RTL (run place-10)
 =====================================  ====================================================
 
 The plan coordinates in sections 7.3 and 8.2 scale with the outline.
