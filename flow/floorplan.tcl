@@ -156,14 +156,16 @@ foreach name $south_pins {
     incr index
 }
 
-# West: the channelizer stream beside the input region, under the buffer column.
+# West: the channelizer stream beside the input region, below the lowest
+# buffer channel.
 set buffer_floor [lindex [lindex $buffer_column end] 2]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_bottom + 20}] [expr {$buffer_floor - 20}]] \
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_bottom + 20}] [expr {$buffer_floor - $channel_width - 20}]] \
     -pin_names {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid s_axis_tready}
 
-# East: the decoder stream and its clock beside the output region.
+# East: the decoder stream and its clock beside the output region, below the
+# lowest history channel.
 set history_floor [lindex [lindex $history_column end] 2]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_bottom + 20}] [expr {$history_floor - 20}]] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_bottom + 20}] [expr {$history_floor - $channel_width - 20}]] \
     -pin_names {clk_fec rst_fec_n m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid m_axis_tready}
 
 # North: the register interface between the two macro columns.

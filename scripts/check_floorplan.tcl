@@ -207,6 +207,29 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# No west or east pin may sit beside a macro of its column or beside the
+# channel under it, where the channel's own nets run out to the logic.
+foreach side {west east} {
+    set spans {}
+    foreach inst $columns($side) {
+        set box [$inst getBBox]
+        lappend spans [expr {[$box yMin] - $channel}] [$box yMax] [$inst getName]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [side_of $bterm] ne $side} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach {low high name} $spans {
+            if {$y >= $low && $y <= $high} {
+                fault [format "pin %s at y %.2f is beside %s or its channel" \
+                    [string map {\\ ""} [$bterm getName]] [microns $y] $name]
+            }
+        }
+    }
+}
+
 # The clocks enter in the middle of the south edge.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach name {clk_core clk_cfg scan_clk} {

@@ -38,6 +38,32 @@ foreach box [$pin getBoxes] {
 set top [[$block getDieArea] yMax]
 odb::dbBox_create $pin [$tech findLayer Metal2] 1000000 [expr {$top - 720}] 1000200 $top
 
+# East pin beside the lowest history channel
+set east_edge [[[lindex [lindex $macros end] 1] getBBox] xMax]
+set lowest ""
+foreach entry $macros {
+    set inst [lindex $entry 1]
+    if {[[$inst getBBox] xMax] != $east_edge} {
+        continue
+    }
+    if {$lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin]} {
+        set lowest $inst
+    }
+}
+set port [$block findBTerm m_axis_tvalid]
+set pin  [lindex [$port getBPins] 0]
+set box  [$pin getBBox]
+set shift [expr {[[$lowest getBBox] yMin] - round(35 * $dbu) - ([$box yMin] + [$box yMax]) / 2}]
+foreach box [$pin getBoxes] {
+    set layer [$box getTechLayer]
+    set x0 [$box xMin]
+    set y0 [expr {[$box yMin] + $shift}]
+    set x1 [$box xMax]
+    set y1 [expr {[$box yMax] + $shift}]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+}
+
 # Supply shape on TopMetal2
 set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $wire [$tech findLayer TopMetal2] 100000 100000 400000 104000 STRIPE
