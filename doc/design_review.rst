@@ -65,8 +65,10 @@ R2-4   medium    Burst order to the decoder was undefined for a long burst   Bur
 3. Review of the sizing change
 ==============================
 
-Setting ACS_UNITS to 2 changed the architecture. The three faults below were found in the change before the RTL freeze, each
-with the case that shows it.
+Setting ACS_UNITS to 2 changed the architecture, so the change was reviewed against the requirements, the changed
+specification and the RTL by a reviewer who had no part in it. R3-1 to R3-3 were found before the RTL freeze and R3-4 to
+R3-9 in that review, each with the case that shows it. The review also ran the bench at N = 2, 3 and 4 with a monitor on the
+state file (no stale read in 163,520 reads of the workload case) and found no hazard in the bank schedule.
 
 =====  ========  ==========================================================  ==========================================================  ==============================================
 Item   Severity  Failing case                                                Fix                                                         Cover
@@ -83,4 +85,25 @@ R3-3   low       Scheduler model kept a loop latency of 5 at N = 2, so its   Mod
                  search drain was 14 cycles against the RTL's 17             length table regenerated (specification, section 5.3)       slot done 16, tracer start 18, and model 13.59
                                                                                                                                          against bench 13.57 Msymbol/s on the mixed
                                                                                                                                          case
+R3-4   medium    The synthesis figures in sections 1 and 8.1 were those of   Sections 1 and 8.1 and the R3-1 cover take the synthesis    synthesis and floorplan reports of the freeze
+                 the netlist before the rotation became a carry-save         of the freeze commit d9c6472; the outline stands            commit (run place-10)
+                 reduction (64,566 cells, 0.810 mm2, 52.7% with scan)
+                 against 66,615 cells, 0.817 mm2 and 53.0% for the RTL
+R3-5   low       The east pin window ended 20 um below the lowest history    Each side window ends 20 um below the channel of the        floorplan check: no west or east signal pin
+                 macro, not below its channel, so the 30 decoder pins sat    lowest macro of its column (commit 5d82423)                 beside a macro or its channel, seen to fail
+                 at die y 472.8 to 497.2 inside bank 5's channel, and three                                                              on place-10 (33 pins) and on the damaged
+                 stream bits sat inside the lowest buffer channel                                                                        database
+R3-6   low       Sections 7.3 and 8.2 kept the coordinates of the 1,890 x    Tap and region tables in core microns of the fixed outline  trunk report against the tap table
+                 1,418 um plan, so T_OUT at (1100, 360) no longer sat at
+                 the history and output corner, and the history column's
+                 lowest channel starts at core y 440.3, not 355
+R3-7   low       Section 5.3 and the scheduler model gave the tracer about   Model tracer timing follows the RTL; section 5.3            model against a bench monitor of trace
+                 13 cycles a burst; the RTL takes 15 from one trace start    regenerated                                                 starts with 1-symbol bursts
+                 to the next with 1-symbol bursts, so 1 cycle of the
+                 16-cycle slot cadence is left, not 3
+R3-8   low       The README still described four ACS units (33.0 Msymbol/s   README targets and freeze section from the N = 2 runs       README figures against the bench and the
+                 goal, 83,542 cells, the 2,247.84 x 1,685.88 um outline)                                                                 sign-off record
+R3-9   low       The requirements bound the loop at five cycles through the  Section 4 states that the five-cycle bound is the           bench bit-exact against the model on every
+                 burst interleave; at N = 2 it takes eight, and section 4    interleave rule G <= L <= G + 1 with four units, and nine   case (a stale state read changes the
+                 did not say that five is the four-unit case                 cycles with two                                             survivors)
 =====  ========  ==========================================================  ==========================================================  ==============================================

@@ -169,7 +169,8 @@ phase, and in rare cases near a decision boundary its quadrant can differ from t
 The N ACS units process states N g to N g + N - 1 in cycle g of a step, so a step takes G = ceil(16 / N) cycles. Two bursts
 are interleaved, one in each half of a 2G-cycle frame, and each has its own bank of the state file. A bank is read in cycles 0
 to G - 1 of its step and its first write becomes visible in cycle L, the loop latency. The first write must follow the last
-read and the last write must precede the next read at 2G, so G <= L <= G + 1. The loop also needs five stages, so
+read and the last write must precede the next read at 2G, so G <= L <= G + 1. The five-cycle bound of the loop is this rule
+with four units, and with two units the interleave allows up to nine cycles. The loop also needs five stages, so
 L = max(G, 5), and no bypass is needed.
 
 The block is built with N = 2, so G = 8 and L = 8. Its survivor loop has the eight stages below. The age counts cycles after
