@@ -65,8 +65,8 @@ R2-4   medium    Burst order to the decoder was undefined for a long burst   Bur
 3. Review of the sizing change
 ==============================
 
-Setting ACS_UNITS to 2 changed the architecture, so the change was reviewed against the requirements, the changed
-specification and the RTL by a reviewer who had no part in it. R3-1 to R3-3 were found before the RTL freeze and R3-4 to
+Setting ACS_UNITS to 2 changed the architecture, so the change was reviewed apart from its design work, against the
+requirements, the changed specification and the RTL. R3-1 to R3-3 were found before the RTL freeze and R3-4 to
 R3-9 in that review, each with the case that shows it. The review also ran the bench at N = 2, 3 and 4 with a monitor on the
 state file (no stale read in 163,520 reads of the workload case) and found no hazard in the bank schedule.
 
