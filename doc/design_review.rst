@@ -82,7 +82,7 @@ R3-2   medium    The three added loop cycles were a bare write delay after   Add
                  update that missed by 0.30 ns on route-2                                                                                (run place-10): S3 +1.27, S4 +2.52, S5 +1.75,
                                                                                                                                          S6 +2.34, S7 +1.23, S8 +1.30 ns
 R3-3   low       Scheduler model kept a loop latency of 5 at N = 2, so its   Model derives L = max(G, 5) as the trellis does, mixed      bench at N = 2: group 7 searched in cycle 15,
-                 search drain was 14 cycles against the RTL's 17             length table regenerated (specification, section 5.3)       slot done 16, tracer start 18, and model 13.59
+                 search drain was 14 cycles against the RTL's 17             length table regenerated (specification, section 5.3)       slot done 16, tracer start 18, and model 13.57
                                                                                                                                          against bench 13.57 Msymbol/s on the mixed
                                                                                                                                          case
 R3-4   medium    The synthesis figures in sections 1 and 8.1 were those of   Sections 1 and 8.1 and the R3-1 cover take the synthesis    synthesis and floorplan reports of the freeze
@@ -97,10 +97,10 @@ R3-6   low       Sections 7.3 and 8.2 kept the coordinates of the 1,890 x    Tap
                  1,418 um plan, so T_OUT at (1100, 360) no longer sat at
                  the history and output corner, and the history column's
                  lowest channel starts at core y 440.3, not 355
-R3-7   low       Section 5.3 and the scheduler model gave the tracer about   Model tracer timing follows the RTL; section 5.3            model against a bench monitor of trace
-                 13 cycles a burst; the RTL takes 15 from one trace start    regenerated                                                 starts with 1-symbol bursts
-                 to the next with 1-symbol bursts, so 1 cycle of the
-                 16-cycle slot cadence is left, not 3
+R3-7   low       Section 5.3 and the scheduler model gave the tracer about   Model tracer timing follows the RTL; section 5.3            model against a bench monitor, burst by burst:
+                 13 cycles a burst; the RTL takes 15 from one trace start    regenerated                                                 workload 10 of 10 and mixed 19 of 20 exact (one
+                 to the next with 1-symbol bursts, so 1 cycle of the                                                                     decoder edge on a clk_core edge), trace starts
+                 16-cycle slot cadence is left, not 3                                                                                    15 cycles apart with 1-symbol bursts
 R3-8   low       The README still described four ACS units (33.0 Msymbol/s   README targets and freeze section from the N = 2 runs       README figures against the bench and the
                  goal, 83,542 cells, the 2,247.84 x 1,685.88 um outline)                                                                 sign-off record
 R3-9   low       The requirements bound the loop at five cycles through the  Section 4 states that the five-cycle bound is the           bench bit-exact against the model on every

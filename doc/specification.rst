@@ -248,26 +248,34 @@ share.
 -----------------
 
 Mixed lengths add per-burst overhead, and a short burst keeps its buffer until the longer burst ahead of it has been traced.
-The rates below come from the cycle-level scheduler model (model/scheduler_model.py) with N = 2, the loop latency of 8, a
-slot restart of 4 cycles and a tracer start of 4 cycles. They are limited by the trellis slots and the four buffers, not by
-the history macros, for which fewer than 0.1% of the random mix's steps wait.
+The rates below come from the cycle-level scheduler model (model/scheduler_model.py) with N = 2 and a 10 ns clk_fec. The
+model follows the RTL's registers for the input framing, slot starts, trellis clock gate, macro grants, tracer passes and
+output FIFO. With the testbench's clk_fec it gives the same slot, trace start and trace done cycles as the RTL for every burst
+of the workload and mixed cases. The rates are limited by the trellis slots and the four buffers, not by the history
+macros, for which fewer than 0.1% of the random mix's steps wait.
 
 =============================  ===============  ==================
 Burst lengths                  Msymbol/s        Cycles per symbol
 =============================  ===============  ==================
 512 back to back               16.63            8.02
-512 and 64 in turn             14.75            9.04
-512 and 16 in turn             13.52            9.86
-512 and 1 in turn              13.13            10.15
-random 1 to 512                15.96            8.35
+512 and 64 in turn             14.72            9.06
+512 and 16 in turn             13.49            9.88
+512 and 1 in turn              13.11            10.17
+random 1 to 512                15.95            8.36
 1 only                         8.33             16.0
-bench mixed case (20 bursts)   13.59            9.81
+bench mixed case (20 bursts)   13.56            9.83
 =============================  ===============  ==================
 
+The tracer takes a burst of n symbols as follows. Its backward pass reads two words in each four-cycle round and ends
+2n + 3 cycles after trace_start, or 2n + 4 for odd n. The forward pass then issues one read a cycle while the write-side
+FIFO level stays under 11, and each read becomes a FIFO write 6 cycles later, so the first beat is written 7 cycles after
+the backward pass ends. The level counts the write of the same cycle and sees the read pointer through its two-register
+synchronizer. trace_done follows the last write by one cycle, and the next trace_start can follow trace_done by one cycle.
+
 No mix deadlocks. With only 1-symbol bursts each slot takes a new burst every second frame (32 cycles), which sets the rate at
-16 cycles a burst, and the tracer's fixed cost of about 13 cycles a burst stays within it. The bench's mixed case holds 20
-bursts of 1 to 512 symbols, and its rate is taken from the end of the second burst to the end of the last, as the bench
-measures it.
+16 cycles a burst. The tracer takes 15 cycles from one trace_start to the next (14 to trace_done), so it keeps up with one
+cycle to spare. The bench's mixed case holds 20 bursts of 1 to 512 symbols, and its rate is taken from the end of the second
+burst to the end of the last, as the bench measures it.
 
 5.4 Step cost and loop gain
 ---------------------------

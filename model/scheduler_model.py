@@ -8,12 +8,8 @@ import random
 import sys
 from dataclasses import dataclass
 
-CORE_PERIOD_NS = 7.5
-FEC_PERIOD_NS = 10.0
-
-# Time is counted in 0.5 ns units so that both clocks fall on the grid.
-CORE_UNITS = 15
-FEC_UNITS = 20
+# Times are kept in picoseconds, so that any decoder clock falls on the grid.
+CORE_PERIOD_PS = 7500
 
 BUFFERS = 4
 SLOTS = 2
@@ -21,21 +17,17 @@ MACROS = 6
 MACRO_DEPTH = 256
 BURST_MAX = 512
 
-FREE, FILL, READY, SEARCH, DONE, TRACE = "FREE", "FILL", "READY", "SEARCH", "DONE", "TRACE"
+NEVER = 1 << 62
 
 
 @dataclass
 class Timing:
     acs_units: int = 2
-    fill_latency: int = 7
-    slot_restart: int = 4
-    final_state: int = 1
-    trace_start: int = 4
-    backward_per_symbol: int = 2
-    forward_start: int = 6
-    fifo_depth: int = 16
-    fifo_sync: int = 2
-    fec_phase_units: int = 7
+    fill_latency: int = 7          # last symbol beat to fill_done
+    full_level: int = 11           # write-side FIFO level that holds the forward reads
+    beat_latency: int = 6          # forward read to FIFO write
+    fec_period_ps: int = 10000
+    fec_phase_ps: int = 3500
 
     @property
     def step_cycles(self):
@@ -47,23 +39,50 @@ class Timing:
     def loop_latency(self):
         return max(self.step_cycles, 5)
 
+    # Group G - 1 is searched at age L in cycle G - 1 of the last step, and
+    # slot_done follows a cycle later.
+    @property
+    def search_drain(self):
+        return self.step_cycles + self.loop_latency
+
 
 class Burst:
     def __init__(self, number, length):
         self.number = number
         self.length = length
         self.buffer = None
-        self.ready_at = None
-        self.done_at = None
+        self.accepted = None
+        self.fill_done = None
+        self.assigned = None
+        self.slot = None
+        self.request = [None, None]
+        self.grant = [None, None]
         self.macros = [None, None]
-        self.step = 0
-        self.sent = 0
+        self.steps = 0
+        self.slot_done = NEVER
+        self.trace_go = None
+        self.backward_end = None
+        self.reads = 0
+        self.writes = 0
+        self.trace_done = None
         self.received = 0
-        self.last_beat_ns = None
+        self.last_beat_ps = None
 
 
 class Deadlock(Exception):
     pass
+
+
+# ============================================================================
+# Tracer
+# ============================================================================
+
+# trace_start is registered one cycle after trace_go. Reads leave in pairs,
+# two in each four-cycle round, and the pass ends in the cycle that issues the
+# last write-back. An odd length leaves its last read alone in a round, which
+# costs one more cycle.
+def backward_end(trace_go, length):
+    return trace_go + 1 + 2 * length + 3 + length % 2
 
 
 # ============================================================================
@@ -74,150 +93,209 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
     timing = timing or Timing()
     step_cycles = timing.step_cycles
     frame = SLOTS * step_cycles
-    search_drain = timing.loop_latency + step_cycles + timing.final_state
     generator = random.Random(seed)
 
     bursts = [Burst(number, length) for number, length in enumerate(lengths)]
-    buffer_role = [FREE] * BUFFERS
-    buffer_free_at = [0] * BUFFERS
+    buffer_owner = [None] * BUFFERS
+    buffer_free_at = [-NEVER] * BUFFERS
     macro_owner = [None] * MACROS
+    macro_free_at = [-NEVER] * MACROS
 
     # input framing
     next_input = 0
-    filling = None
-    fill_left = 0
+    input_open_at = 0
     input_blocked = 0
 
-    # trellis slots
-    ready_queue = []
+    # trellis slots and the frame phase, which stops with the trellis clock
+    next_search = 0
     slot_burst = [None] * SLOTS
-    slot_free_at = [0] * SLOTS
     slot_busy = [0] * SLOTS
     stalled_steps = 0
+    phase = 0
+    enable_previous = False
 
     # tracer
     next_trace = 0
     tracing = None
-    trace_phase = None
-    trace_until = 0
+    write_queue = []
     tracer_busy = 0
 
-    # output FIFO, counted in beats written and read
-    write_times = []
-    read_times = []
+    # output FIFO: core write cycles, decoder pops and the decoder port
+    write_visible_ps = []
+    pop_times = []
     beat_owner = []
-    write_count = 0
-    read_count = 0
-    fec_edge = timing.fec_phase_units
+    read_pointer = 0
+    write_seen = [0, 0]
+    fifo_empty = True
+    port_valid = False
+    port_ready = True
+    fec_edge = timing.fec_phase_ps
 
     cycle = 0
     last_progress = 0
     finished = 0
     while finished < len(bursts):
-        now = cycle * CORE_UNITS
         progress = False
 
-        # input port, one beat a cycle
-        if filling is None and next_input < len(bursts):
-            free = [b for b in range(BUFFERS) if buffer_role[b] == FREE and buffer_free_at[b] <= cycle]
+        # ------------------------------------------------------------------
+        # Input port
+        # ------------------------------------------------------------------
+
+        # A frequency beat is taken once the last burst is written and a
+        # buffer is seen free, each through two registers.
+        if next_input < len(bursts) and cycle >= input_open_at:
+            free = [b for b in range(BUFFERS) if buffer_owner[b] is None and buffer_free_at[b] <= cycle - 2]
             if free:
-                filling = bursts[next_input]
-                filling.buffer = free[0]
-                buffer_role[free[0]] = FILL
-                fill_left = filling.length
+                burst = bursts[next_input]
+                burst.buffer = free[0]
+                buffer_owner[free[0]] = burst
+                burst.accepted = cycle
+                burst.fill_done = cycle + burst.length + timing.fill_latency
+                input_open_at = burst.fill_done + 2
                 next_input += 1
                 progress = True
             else:
                 input_blocked += 1
-        elif filling is not None:
-            fill_left -= 1
-            progress = True
-            if fill_left == 0:
-                filling.ready_at = cycle + timing.fill_latency
-                buffer_role[filling.buffer] = READY
-                ready_queue.append(filling)
-                filling = None
 
-        # trellis slots, each in its own half of the frame
+        # ------------------------------------------------------------------
+        # History macros
+        # ------------------------------------------------------------------
+
+        # Slot 0 is served first, each with the lowest free macro.
         for slot in range(SLOTS):
-            if cycle % frame != slot * step_cycles:
-                continue
             burst = slot_burst[slot]
             if burst is None:
-                if cycle < slot_free_at[slot]:
+                continue
+            for part in range(2):
+                if burst.request[part] is None or burst.request[part] > cycle or burst.grant[part] is not None:
                     continue
-                if not ready_queue or ready_queue[0].ready_at > cycle:
-                    continue
-                burst = ready_queue.pop(0)
-                buffer_role[burst.buffer] = SEARCH
-                slot_burst[slot] = burst
+                free = [m for m in range(MACROS) if macro_owner[m] is None and macro_free_at[m] <= cycle]
+                if free:
+                    macro_owner[free[0]] = burst
+                    burst.macros[part] = free[0]
+                    burst.grant[part] = cycle
 
-            slot_busy[slot] += frame
-            part = burst.step // MACRO_DEPTH
-            if burst.macros[part] is None:
-                free = [m for m in range(MACROS) if macro_owner[m] is None]
-                if not free:
-                    stalled_steps += 1
-                    continue
-                macro_owner[free[0]] = burst
-                burst.macros[part] = free[0]
+        # ------------------------------------------------------------------
+        # Trellis slots
+        # ------------------------------------------------------------------
 
-            burst.step += 1
-            progress = True
-            if burst.step == burst.length:
-                burst.done_at = cycle + search_drain
-                buffer_role[burst.buffer] = DONE
-                slot_burst[slot] = None
-                slot_free_at[slot] = cycle + frame + timing.slot_restart
-
-        # tracer, strictly in arrival order
-        if tracing is None and next_trace < len(bursts):
-            burst = bursts[next_trace]
-            if burst.done_at is not None and burst.done_at <= cycle:
-                tracing = burst
-                buffer_role[burst.buffer] = TRACE
-                trace_phase = "backward"
-                trace_until = cycle + timing.trace_start + timing.backward_per_symbol * burst.length
-                next_trace += 1
+        # The oldest ready burst takes slot 0 if it is free, else slot 1.
+        if next_search < next_input and bursts[next_search].fill_done + 1 <= cycle:
+            free = [s for s in range(SLOTS) if slot_burst[s] is None or slot_burst[s].slot_done <= cycle]
+            if free:
+                burst = bursts[next_search]
+                burst.slot = free[0]
+                burst.assigned = cycle
+                burst.request[0] = cycle + 2
+                slot_burst[free[0]] = burst
+                next_search += 1
                 progress = True
 
-        if tracing is not None:
-            tracer_busy += 1
-            if trace_phase == "backward" and cycle >= trace_until:
-                trace_phase = "forward"
-                trace_until = cycle + timing.forward_start
-            elif trace_phase == "forward" and cycle >= trace_until:
-                reads_seen = bisect.bisect_right(read_times, now - timing.fifo_sync * CORE_UNITS)
-                if write_count - reads_seen < timing.fifo_depth:
-                    write_times.append(now)
-                    beat_owner.append(tracing)
-                    write_count += 1
-                    tracing.sent += 1
-                    progress = True
-                    if tracing.sent == min(MACRO_DEPTH, tracing.length):
-                        macro_owner[tracing.macros[0]] = None
-                    if tracing.sent == tracing.length:
-                        if tracing.length > MACRO_DEPTH:
-                            macro_owner[tracing.macros[1]] = None
-                        buffer_role[tracing.buffer] = FREE
-                        buffer_free_at[tracing.buffer] = cycle + 1
-                        tracing = None
-                        trace_phase = None
+        # A step needs its macro granted by the cycle before its launch, and
+        # the first step its fetch after the slot has started.
+        for slot in range(SLOTS):
+            burst = slot_burst[slot]
+            if burst is None or burst.steps == burst.length:
+                continue
+            if phase != slot * step_cycles or cycle < burst.assigned + 4:
+                continue
+            part = burst.steps // MACRO_DEPTH
+            if burst.grant[part] is None or burst.grant[part] > cycle - 2:
+                stalled_steps += 1
+                continue
+            if burst.steps == MACRO_DEPTH - 1 and burst.length > MACRO_DEPTH:
+                burst.request[1] = cycle
+            burst.steps += 1
+            progress = True
+            if burst.steps == burst.length:
+                burst.slot_done = cycle + timing.search_drain
 
-        # decoder side, clk_fec edges within this core cycle
-        while fec_edge < now + CORE_UNITS:
-            visible = read_count < write_count and \
-                write_times[read_count] <= fec_edge - timing.fifo_sync * FEC_UNITS
-            if visible and generator.random() < ready_probability:
-                burst = beat_owner[read_count]
+        # ------------------------------------------------------------------
+        # Tracer
+        # ------------------------------------------------------------------
+
+        # The next burst in arrival order starts once it is done, as early as
+        # the cycle of the previous trace_done.
+        if tracing is not None and cycle > tracing.trace_go:
+            tracer_busy += 1
+        if tracing is not None and cycle == tracing.trace_done:
+            tracing = None
+        if tracing is None and next_trace < next_search and bursts[next_trace].slot_done + 1 <= cycle:
+            tracing = bursts[next_trace]
+            tracing.trace_go = cycle
+            tracing.backward_end = backward_end(cycle, tracing.length)
+            next_trace += 1
+            progress = True
+
+        # The FIFO level counts the write of this cycle and the read pointer
+        # two registers late. Each read reaches the FIFO beat_latency later.
+        writing = bool(write_queue) and write_queue[0] == cycle
+        if tracing is not None and tracing.trace_done is None and cycle > tracing.backward_end \
+                and tracing.reads < tracing.length:
+            reads_seen = bisect.bisect_left(pop_times, (cycle - 1) * CORE_PERIOD_PS)
+            if len(beat_owner) + writing - reads_seen < timing.full_level:
+                write_queue.append(cycle + timing.beat_latency)
+                tracing.reads += 1
+
+        if writing:
+            write_queue.pop(0)
+            write_visible_ps.append((cycle + 1) * CORE_PERIOD_PS)
+            beat_owner.append(tracing)
+            tracing.writes += 1
+            progress = True
+            if tracing.writes == MACRO_DEPTH and tracing.length > MACRO_DEPTH:
+                macro_owner[tracing.macros[0]] = None
+                macro_free_at[tracing.macros[0]] = cycle + 2
+            if tracing.writes == tracing.length:
+                for macro in tracing.macros:
+                    if macro is not None and macro_owner[macro] is tracing:
+                        macro_owner[macro] = None
+                        macro_free_at[macro] = cycle + 2
+                tracing.trace_done = cycle + 1
+                buffer_owner[tracing.buffer] = None
+                buffer_free_at[tracing.buffer] = cycle + 1
+
+        # ------------------------------------------------------------------
+        # Decoder side
+        # ------------------------------------------------------------------
+
+        # Each clk_fec edge registers the pop, the port and both pointer
+        # synchronizer stages from the values ahead of it. An edge that falls
+        # on a clk_core edge is taken after it.
+        while fec_edge < (cycle + 1) * CORE_PERIOD_PS:
+            if port_valid and port_ready:
+                burst = beat_owner[read_pointer - 1]
                 burst.received += 1
-                read_times.append(fec_edge)
-                read_count += 1
                 progress = True
                 if burst.received == burst.length:
-                    burst.last_beat_ns = fec_edge * 0.5
+                    burst.last_beat_ps = fec_edge
                     finished += 1
-            fec_edge += FEC_UNITS
+            port_free = not port_valid or port_ready
+            pop = port_free and not fifo_empty
+            read_next = read_pointer + pop
+            fifo_empty = read_next == write_seen[1]
+            write_seen = [bisect.bisect_right(write_visible_ps, fec_edge), write_seen[0]]
+            if port_free:
+                port_valid = pop
+            if pop:
+                pop_times.append(fec_edge)
+            read_pointer = read_next
+            port_ready = ready_probability >= 1.0 or generator.random() < ready_probability
+            fec_edge += timing.fec_period_ps
+
+        # ------------------------------------------------------------------
+        # Trellis clock
+        # ------------------------------------------------------------------
+
+        # The gate enable is registered, so the phase advances two cycles
+        # after a ready burst or an active slot is seen.
+        active = [s is not None and s.assigned <= cycle <= s.slot_done for s in slot_burst]
+        enable = any(active) or any(bursts[b].fill_done + 1 <= cycle for b in range(next_search, next_input))
+        if enable_previous:
+            phase = (phase + 1) % frame
+        enable_previous = enable
+        for slot in range(SLOTS):
+            slot_busy[slot] += active[slot]
 
         if progress:
             last_progress = cycle
@@ -225,7 +303,7 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
             raise Deadlock("no progress after cycle %d" % last_progress)
         cycle += 1
 
-    order = [b.number for b in sorted(bursts, key=lambda b: b.last_beat_ns)]
+    order = [b.number for b in sorted(bursts, key=lambda b: b.last_beat_ps)]
     if order != list(range(len(bursts))):
         raise AssertionError("bursts left out of arrival order")
 
@@ -243,8 +321,8 @@ def steady_rate(result, warmup):
     """Msymbol/s at the decoder port from the end of burst warmup-1 to the last burst."""
     bursts = result["bursts"]
     symbols = sum(b.length for b in bursts[warmup:])
-    start = bursts[warmup - 1].last_beat_ns
-    return 1000.0 * symbols / (bursts[-1].last_beat_ns - start)
+    start = bursts[warmup - 1].last_beat_ps
+    return 1e6 * symbols / (bursts[-1].last_beat_ps - start)
 
 
 # ============================================================================
@@ -263,8 +341,9 @@ def workloads(seed):
     ]
 
 
-# Lengths of the bench's mixed case, whose rate the bench measures from the
-# end of burst 1 to the end of the last burst
+# Lengths of the bench's workload and mixed cases, whose rates the bench
+# measures from the end of burst 1 to the end of the last burst
+BENCH_WORKLOAD = [512] * 10
 BENCH_MIXED = [512, 64, 512, 64, 512, 1, 512, 64, 1, 1, 512, 16, 512, 64, 512, 1, 64, 512, 64, 512]
 
 
@@ -284,22 +363,17 @@ def stress(timing, seeds):
 def main():
     parser = argparse.ArgumentParser(description="Cycle-level scheduler throughput at 133.33 MHz")
     parser.add_argument("--acs-units", type=int, default=Timing.acs_units, choices=(2, 3, 4))
-    parser.add_argument("--slot-restart", type=int, default=Timing.slot_restart)
-    parser.add_argument("--trace-start", type=int, default=Timing.trace_start)
-    parser.add_argument("--forward-start", type=int, default=Timing.forward_start)
-    parser.add_argument("--fill-latency", type=int, default=Timing.fill_latency)
+    parser.add_argument("--fec-period-ps", type=int, default=Timing.fec_period_ps)
+    parser.add_argument("--fec-phase-ps", type=int, default=Timing.fec_phase_ps)
     parser.add_argument("--stress-seeds", type=int, default=20)
     parser.add_argument("--seed", type=int, default=5)
     options = parser.parse_args()
 
-    timing = Timing(acs_units=options.acs_units, slot_restart=options.slot_restart,
-                    trace_start=options.trace_start, forward_start=options.forward_start,
-                    fill_latency=options.fill_latency)
+    timing = Timing(acs_units=options.acs_units, fec_period_ps=options.fec_period_ps,
+                    fec_phase_ps=options.fec_phase_ps)
 
-    print("ACS units %d, %d cycles a step, loop latency %d, slot restart %d, trace start %d, forward start %d, "
-          "fill latency %d"
-          % (timing.acs_units, timing.step_cycles, timing.loop_latency, timing.slot_restart, timing.trace_start,
-             timing.forward_start, timing.fill_latency))
+    print("ACS units %d, %d cycles a step, loop latency %d, clk_fec %d ps"
+          % (timing.acs_units, timing.step_cycles, timing.loop_latency, timing.fec_period_ps))
     print()
     print("%-18s %7s %8s %9s %9s %7s %7s %7s %7s %7s"
           % ("workload", "bursts", "symbols", "Msym/s", "cyc/sym", "slot 0", "slot 1", "tracer", "held", "skips"))
@@ -308,13 +382,13 @@ def main():
         warmup = max(len(lengths) // 4, 2)
         rate = steady_rate(result, warmup)
         print("%-18s %7d %8d %9.2f %9.3f %6.0f%% %6.0f%% %6.0f%% %6.0f%% %7d"
-              % (name, len(lengths), sum(lengths), rate, 1000.0 / (rate * CORE_PERIOD_NS),
+              % (name, len(lengths), sum(lengths), rate, 1e6 / (rate * CORE_PERIOD_PS),
                  100 * result["slot_busy"][0], 100 * result["slot_busy"][1],
                  100 * result["tracer_busy"], 100 * result["input_blocked"], result["stalled_steps"]))
-    result = simulate(BENCH_MIXED, timing)
-    rate = steady_rate(result, 2)
-    print("%-18s %7d %8d %9.2f %9.3f" % ("bench mixed case", len(BENCH_MIXED), sum(BENCH_MIXED), rate,
-                                          1000.0 / (rate * CORE_PERIOD_NS)))
+    for name, lengths in (("bench workload", BENCH_WORKLOAD), ("bench mixed case", BENCH_MIXED)):
+        rate = steady_rate(simulate(lengths, timing), 2)
+        print("%-18s %7d %8d %9.2f %9.3f" % (name, len(lengths), sum(lengths), rate,
+                                              1e6 / (rate * CORE_PERIOD_PS)))
     print()
     print("held: cycles with a frequency beat waiting for a free buffer")
     print("skips: trellis steps skipped for want of a free history macro")
