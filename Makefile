@@ -180,3 +180,4 @@ runs/$(DESIGN)_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 	openroad -python -exit -no_init scripts/layout_picture.py $(BUILD)/final.odb $@
 
 -include scripts/checks.mk
+-include flow/views.mk
