@@ -142,6 +142,13 @@ foreach net [$block getNets] {
             box pin $name [$layer getName] - $rect
         }
     }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach rect [$bpin getBoxes] {
+                box pin $name [[$rect getTechLayer] getName] - $rect
+            }
+        }
+    }
 }
 close $out
 """ % (arguments.odb, geometry_file))
@@ -172,10 +179,21 @@ def near(table, net, x, y, slack=0.0):
             if entry[0] - slack <= x <= entry[2] + slack and entry[1] - slack <= y <= entry[3] + slack]
 
 
+def across(table, net, left, bottom, right, top, slack=0.0):
+    found = set()
+    for column in range(int((left - slack) // BIN), int((right + slack) // BIN) + 1):
+        for row in range(int((bottom - slack) // BIN), int((top + slack) // BIN) + 1):
+            found.update(entry for entry in table.get((net, column, row), ())
+                         if entry[0] - slack <= right and left <= entry[2] + slack
+                         and entry[1] - slack <= top and bottom <= entry[3] + slack)
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Segments and vias against their limits
 # ----------------------------------------------------------------------------
 summary = []
+stray = 0
 failed = False
 worst_overall = 0.0
 for rail in sorted(drops):
@@ -184,7 +202,7 @@ for rail in sorted(drops):
         give_up("missing " + current_file)
     worst = {}
     over = []
-    unmatched = 0
+    unmatched = []
     rows = 0
     with open(current_file) as handle:
         reader = csv.reader(handle)
@@ -214,31 +232,36 @@ for rail in sorted(drops):
                               for point in ((x0, y0), (x1, y1))
                               for entry in near(wires, rail, *point) if entry[4] == layer0]
                 if not widths:
-                    unmatched += 1
+                    unmatched.append(fields)
                     continue
                 layer, load = layer0, milliamperes / max(widths)
                 unit = "mA/um"
             else:
+                # The solver puts each end of a via on a node of its own layer,
+                # which may lie a few um off the cuts where another via array
+                # overlaps them. The via is the one that the span between the
+                # two nodes crosses, and of several the one with fewest cuts.
                 cut = cut_between.get((layer0, layer1)) or cut_between.get((layer1, layer0))
-                found = [entry for point in ((x1, y1), (x0, y0)) for entry in near(vias, rail, *point, 0.5)
-                         if entry[4] == cut]
-                if not found or found[0][5] <= 0:
-                    unmatched += 1
+                found = [entry[5] for entry in across(vias, rail, min(x0, x1), min(y0, y1),
+                                                      max(x0, x1), max(y0, y1), 0.005)
+                         if entry[4] == cut and entry[5] > 0]
+                if not found:
+                    unmatched.append(fields)
                     continue
-                layer, load = cut, milliamperes / found[0][5]
+                layer, load = cut, milliamperes / min(found)
                 unit = "mA/cut"
 
             if layer not in limits:
                 give_up("no DCCURRENTDENSITY for %s in %s" % (layer, tech_lef))
             ratio = load / limits[layer]
-            if ratio > worst.get(layer, (0.0,))[0]:
+            if layer not in worst or ratio > worst[layer][0]:
                 worst[layer] = (ratio, load, unit, x1, y1)
             if ratio > 1.0:
                 over.append((ratio, layer, x1, y1))
 
     if rows == 0:
         give_up("no segments in " + current_file)
-    print("%s: %d resistors, %d over the limit, %d without a shape" % (rail, rows, len(over), unmatched))
+    print("%s: %d resistors, %d over the limit, %d without a shape" % (rail, rows, len(over), len(unmatched)))
     print("  %-10s %10s %10s %8s   %s" % ("Layer", "Worst", "Limit", "Share", "At (um)"))
     for layer in order:
         if layer in worst:
@@ -248,8 +271,11 @@ for rail in sorted(drops):
             worst_overall = max(worst_overall, ratio)
     for ratio, layer, x, y in sorted(over, reverse=True)[:10]:
         print("  over: %s at (%.2f, %.2f), %.0f%% of the limit" % (layer, x, y, 100 * ratio))
+    for fields in unmatched[:10]:
+        print("  no shape: " + ",".join(fields))
     if over or unmatched:
         failed = True
+    stray += len(unmatched)
 
     share, text = drops[rail]
     print("  static drop %s (limit %.1f %%)" % (text, drop_limit))
@@ -258,5 +284,7 @@ for rail in sorted(drops):
     summary.append("%s drop %.3g%%" % (rail, share))
 
 figure = "%s, worst current %.0f%% of its limit" % (", ".join(summary), 100 * worst_overall)
+if stray:
+    figure += ", %d resistor%s without a shape" % (stray, "" if stray == 1 else "s")
 print("CHECK ir_em %s %s" % ("FAIL" if failed else "PASS", figure))
 sys.exit(1 if failed else 0)

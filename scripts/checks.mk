@@ -54,7 +54,7 @@ check-trunk: $(TRUNK_DB)
 	exit $$status
 
 check-idle: $(IDLE_DB)
-	CHECK_WORK=$(CHECKS)/idle scripts/idle_ratio.sh $(IDLE_DB) $(IDLE_SPEF)
+	THREADS=$(CHECK_THREADS) CHECK_WORK=$(CHECKS)/idle scripts/idle_ratio.sh $(IDLE_DB) $(IDLE_SPEF)
 
 check-ir-em: $(IR_DB)
 	python3 scripts/check_ir_em.py --signoff $(SIGNOFF_OUT) --odb $(IR_DB) --work $(CHECKS)/ir_em
@@ -103,9 +103,11 @@ selftest-trunk: $(TRUNK_FAULT_DB)
 
 selftest-idle:
 	$(call expect_failure,idle,CHECK_WORK=$(FAULTS)/idle bash tests/faults/idle_busy.sh $(IDLE_DB) $(IDLE_SPEF) $(CHECKS)/idle,CHECK idle_ratio FAIL .* ratio 100)
+	$(call expect_failure,idle_sparse,CHECK_WORK=$(FAULTS)/idle_sparse bash tests/faults/idle_sparse.sh $(IDLE_DB) $(IDLE_SPEF) $(CHECKS)/idle,CHECK idle_ratio FAIL .* fewer than 95.0 % of pins annotated)
 
 selftest-ir-em: $(IR_DB)
 	$(call expect_failure,ir_em,CHECK_WORK=$(FAULTS)/ir_em python3 tests/faults/ir_em_overload.py $(SIGNOFF_OUT) $(IR_DB),over: Metal1)
+	$(call expect_failure,ir_em_stray,CHECK_WORK=$(FAULTS)/ir_em_stray python3 tests/faults/ir_em_stray.py $(SIGNOFF_OUT) $(IR_DB),CHECK ir_em FAIL .* 1 resistor without a shape)
 
 selftest-topmetal2:
 	@mkdir -p $(FAULTS)

@@ -8,7 +8,10 @@ database=${1:-build/natoma_bdm/final.odb}
 spef=${2:-build/natoma_bdm/final.spef}
 work=${CHECK_WORK:-build/natoma_bdm/checks/idle}
 limit=${CHECK_TIMEOUT:-3600}
+threads=${THREADS:-4}
+scope=power_top/bench/dut/u_netlist
 ratio_limit=15.0
+annotation_limit=95.0
 
 fail() {
     echo "CHECK idle_ratio FAIL $1"
@@ -40,6 +43,7 @@ simulate() {
     timeout "$limit" openroad -exit -no_init -threads 1 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
         || fail "netlist not written, see $work/write_netlist.log"
     python3 scripts/gate_sim_setup.py "$work/layout.v" "$work" || fail "gate_sim_setup failed"
+    python3 scripts/idle_ratio.py rename "$work/natoma_bdm_netlist.v" || fail "netlist names not prefixed"
 
     # Cell models and wrapper
     # Verilator takes its cell models from the typical Liberty. The clock gates
@@ -93,22 +97,28 @@ module power_top;
 endmodule
 EOF
 
-    # Verilator traces no name that starts with an underscore, as Yosys names
-    # its logic nets. Those pins take the activity that the power analysis
-    # propagates from the flops, ports and named nets. Tracing them as well
-    # (--trace-underscore) stops this Verilator with an internal error
-    # (V3Localize) on the routed netlist.
+    # Only the nets of the netlist are traced, and their names lost the
+    # leading underscore above. Verilator's --trace-underscore, or tracing the
+    # cell ports as well, stops it with an internal error (V3Localize).
+    cat > "$work/trace_nets.vlt" <<'EOF'
+`verilator_config
+tracing_off -file "*/liberty_cells.v"
+tracing_off -file "*/clock_gates.v"
+tracing_off -file "*/RM_IHPSG13_*"
+EOF
     srams=$(grep -v "$work" "$work/files.f" | grep sg13g2_sram)
-    timeout "$limit" verilator --binary --timing --trace-saif -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
+    timeout "$limit" verilator --binary --timing --trace-saif -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-        --top-module power_top -Mdir "$work/obj" -o power_sim \
+        --top-module power_top -Mdir "$work/obj" -o power_sim "$work/trace_nets.vlt" \
         "$work/power_top.sv" tb/natoma_bdm_tb.sv "$work/natoma_bdm_wrapper.v" "$work/natoma_bdm_netlist.v" \
         "$work/liberty_cells.v" "$work/clock_gates.v" $srams > "$work/build.log" 2>&1 \
         || fail "verilator failed, see $work/build.log"
 
     # Activity
-    run workload +test=workload
-    grep -q '^BENCH PASS' "$work/workload.log" || fail "workload did not pass, see $work/workload.log"
+    run workload_nets +test=workload
+    grep -q '^BENCH PASS' "$work/workload_nets.log" || fail "workload did not pass, see $work/workload_nets.log"
+    python3 scripts/idle_ratio.py pins "$work/workload_nets.saif" "$work/natoma_bdm_netlist.v" "$scope" \
+        "$work/workload.saif" || fail "no pin activity for the workload"
     run idle_start +test=idle +stop=idle_start
     run idle_end +test=idle +stop=idle_end
 
@@ -118,8 +128,11 @@ EOF
     [ -n "$start" ] && [ -n "$end" ] || fail "no idle window printed"
     grep -q "^FIGURE stop_ns $start\$" "$work/idle_start.log" || fail "idle start run stopped off $start ns"
     grep -q "^FIGURE stop_ns $end\$" "$work/idle_end.log" || fail "idle end run stopped off $end ns"
-    python3 scripts/idle_ratio.py "$work/idle_start.saif" "$work/idle_end.saif" "$work/idle.saif" \
+    python3 scripts/idle_ratio.py window "$work/idle_start.saif" "$work/idle_end.saif" "$work/idle_nets.saif" \
         || fail "idle window not cut"
+    python3 scripts/idle_ratio.py pins "$work/idle_nets.saif" "$work/natoma_bdm_netlist.v" "$scope" \
+        "$work/idle.saif" || fail "no pin activity for the idle window"
+    rm "$work/idle_start.saif" "$work/idle_end.saif"
     echo "$start $end" > "$work/window.txt"
 }
 
@@ -131,21 +144,30 @@ EOF
 # ----------------------------------------------------------------------------
 [ "$spef" = "-" ] && spef=""
 POWER_DB=$database POWER_SPEF=$spef POWER_WORKLOAD=$work/workload.saif POWER_IDLE=$work/idle.saif \
-POWER_SCOPE=power_top/bench/dut/u_netlist THREADS=4 \
+POWER_SCOPE=$scope THREADS=$threads \
     timeout "$limit" openroad -exit -no_init scripts/idle_ratio.tcl > "$work/power.log" 2>&1
 status=$?
 grep -q '^CHECK' "$work/power.log" && grep '^CHECK' "$work/power.log" && exit 1
 [ $status -eq 0 ] || fail "power analysis failed, see $work/power.log"
 line=$(grep '^POWER workload' "$work/power.log")
 [ -n "$line" ] || fail "no power figures in $work/power.log"
-annotated=$(awk '$1 == "saif" { print $2; exit }' "$work/power.log")
-missing=$(awk '$1 == "unannotated" { print $2; exit }' "$work/power.log")
-[ -n "$annotated" ] && [ -n "$missing" ] || fail "no annotation count in $work/power.log"
+# The run with fewer pins annotated gives the share.
+read -r annotated pins <<< "$(awk '$1 == "ANNOTATION" && $5 > 0 { share = $3 / $5;
+    if (count == 0 || share < low) { low = share; text = $3 " " $5 } count++ }
+    END { if (count == 2) print text }' "$work/power.log")"
+[ -n "$annotated" ] && [ -n "$pins" ] || fail "no annotation count for both runs in $work/power.log"
+share=$(awk -v annotated="$annotated" -v pins="$pins" 'BEGIN { printf "%.2f", 100 * annotated / pins }')
 
 read -r workload idle ratio <<< "$(echo "$line" | awk '{ print $3, $6, $9 }')"
 read -r start end < "$work/window.txt" || fail "no idle window in $work"
 figure="idle $idle mW, workload $workload mW, ratio $ratio % (window $start to $end ns,"
-figure="$figure $annotated of $((annotated + missing)) pins annotated)"
+figure="$figure $annotated of $pins pins annotated, $share %)"
+
+# A ratio from propagated activity is an estimate and is not judged.
+if awk -v share="$share" -v limit="$annotation_limit" 'BEGIN { exit !(share < limit) }'; then
+    echo "CHECK idle_ratio FAIL $figure, fewer than $annotation_limit % of pins annotated"
+    exit 1
+fi
 if awk -v ratio="$ratio" -v limit="$ratio_limit" 'BEGIN { exit !(ratio <= limit) }'; then
     echo "CHECK idle_ratio PASS $figure"
 else

@@ -64,10 +64,21 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 # Power of each activity file
 # ----------------------------------------------------------------------------
-# Standard-cell power is the total less the macros.
-proc cell_power {file} {
+# Standard-cell power is the total less the macros. The pins that the
+# activity file left out are listed beside it.
+proc cell_power {name file} {
     read_saif -scope $::env(POWER_SCOPE) $file
-    report_activity_annotation
+    sta::redirect_string_begin
+    report_activity_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]
+        || ![regexp -line {^unannotated\s+(\d+)} $annotation -> missing]} {
+        give_up "no annotation count for $file"
+    }
+    set handle [open [file rootname $file].unannotated.txt w]
+    puts $handle $annotation
+    close $handle
+    puts "ANNOTATION $name $annotated of [expr {$annotated + $missing}] pins"
     sta::redirect_string_begin
     set status [catch {report_power -digits 6} message]
     set text [sta::redirect_string_end]
@@ -84,8 +95,8 @@ proc cell_power {file} {
 }
 
 puts "idle_ratio: $database, parasitics $parasitics"
-set workload [cell_power $::env(POWER_WORKLOAD)]
-set idle     [cell_power $::env(POWER_IDLE)]
+set workload [cell_power workload $::env(POWER_WORKLOAD)]
+set idle     [cell_power idle $::env(POWER_IDLE)]
 if {$workload <= 0} {
     give_up "no workload power"
 }
