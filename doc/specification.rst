@@ -347,46 +347,74 @@ from func to scan_shift is static and is followed by a reset.
 7.3 Clock trunk plan
 --------------------
 
-clk_core runs from its entry at the middle of the south edge through the scan mux and a root buffer to four region taps. Each
-tap drives one bdm_clock_gate (sg13g2_slgcp_1 with its test enable on scan_en) with a local tree of fanout 8 at most below it,
-and an ungated branch for the always-on registers of that area. Ungated branches are balanced to the same leaf latency as
-the gated ones. The SRAM clock pins hang on the gated branch of their region, about 0.3 ns ahead of the flops.
+clk_core runs from its entry at the middle of the south edge through the scan mux and a root buffer to a hub level with the
+lowest tap, and from there over one arm to each of the four region taps. Each tap drives one bdm_clock_gate (sg13g2_slgcp_1
+with its test enable on scan_en) with a local tree below it, and an ungated tree for the always-on registers of that area.
+Every local tree has four buffer levels of fanout 8 at most, each buffer at the centre of its loads, and a branch longer than
+650 um gets repeaters. Short branches are then padded with buffers up to the leaf latency, so that gated, ungated and SRAM
+branches end together. The SRAM clock pins hang on the gated branch of their region, each behind a buffer at the mouth of its
+channel, about 0.3 ns ahead of the flops.
 
-The taps are listed below, at the slow corner. Coordinates are in core microns of the outline in section 8.
+The taps are listed below, at the slow corner. Coordinates are in core microns of the outline in section 8.1.
 
-=====  =====================================  ==============================================  ===========  ==========================
-Tap    Place                                  Drives                                          Tap latency  Leaf latency
-=====  =====================================  ==============================================  ===========  ==========================
-T_TRL  trellis centre (760, 400)              trellis gate, scheduler, counters, enables      1.1 ns       2.2 ns
-T_IN   input region (210, 380)                input gate, west port registers (ungated)       1.1 ns       2.2 ns
-T_BUF  buffer channel mouths (620, 1090)      buffer gate, four SRAM clocks                   1.1 ns       2.2 ns, SRAM 1.9 ns
-T_OUT  history and output corner (1100, 360)  history and output gate, six SRAM clocks        1.1 ns       2.2 ns, SRAM 1.9 ns
-=====  =====================================  ==============================================  ===========  ==========================
+=====  =====================================  =================================  ===========  ================  ================
+Tap    Place (core um)                        Drives                             Tap latency  Flop leaves       SRAM clock pins
+=====  =====================================  =================================  ===========  ================  ================
+T_IN   input region (235, 420)                input gate, west port registers    1.10 ns      2.40 +/- 0.15 ns  none
+T_BUF  buffer channel mouths (620, 1200)      buffer gate, four SRAM clocks      1.15 ns      2.40 +/- 0.15 ns  2.10 +/- 0.10 ns
+T_TRL  trellis centre (900, 445)              trellis gate, scheduler, counters  0.85 ns      2.40 +/- 0.15 ns  none
+T_OUT  history and output corner (1325, 445)  output gate, six SRAM clocks       0.85 ns      2.40 +/- 0.15 ns  2.10 +/- 0.10 ns
+=====  =====================================  =================================  ===========  ================  ================
 
-Flop leaves are held to 2.2 +/- 0.15 ns and SRAM clock pins to 1.9 +/- 0.1 ns, so every clk_core sink stays within the 3.0 ns
-insertion budget and within 0.45 ns of spread against the 0.6 ns skew limit. The port registers sit at the mean, since the port
-budgets count from the mean arrival. The clk_cfg tree is balanced to the clk_core leaves within 0.3 ns. The clk_fec tree is
-balanced so that scan_clk, which drives all four trees in scan_shift, keeps 0.6 ns of skew, and scan_clk reaches the clk_fec
-mux at the east pin over a branch of matched delay.
-
-The routed trunk of run route-2 is compared with the plan below, at the slow corner with extracted parasitics and 5% derate.
-
-=====  ===========  ===============  ===================  ===============
-Tap    Tap latency  Flop leaves      Ungated flop leaves  SRAM clock pins
-=====  ===========  ===============  ===================  ===============
-T_TRL  0.59 ns      2.08 to 2.62 ns  2.61 to 2.62 ns      none
-T_IN   0.69 ns      2.19 to 2.30 ns  2.19 to 2.27 ns      none
-T_BUF  0.69 ns      1.81 to 2.31 ns  2.03 to 2.24 ns      1.61 ns
-T_OUT  0.69 ns      1.86 to 2.36 ns  2.23 to 2.36 ns      1.61 to 1.74 ns
-=====  ===========  ===============  ===================  ===============
-
-Every sink is within the 3.0 ns insertion budget, and clk_cfg's leaves sit 0.17 ns after the clk_core mean. The taps come
-earlier than planned, and each region's leaves spread by about 0.5 ns, so the skew over flops is 0.80 ns against the 0.6 ns
-limit. That miss is open.
+The tap points were scaled from the first outline to the fixed one of section 8.1 and then set against its macro columns. T_BUF
+stands 24 um east of the buffer column at its mid-height, and T_OUT at the corner where the history column meets the output
+region.
 
 The scheduler computes each gate enable one cycle ahead, and a register beside each gate, on a balanced ungated leaf, retimes
 it. The long path from the scheduler is then a full cycle between flops, and the enable reaches the gate while its clock is
 high, which the latch in the gate holds out. With no burst pending every gate is closed.
+
+The port registers sit at the mean, since the port budgets count from the mean arrival. The clk_cfg tree is balanced to the
+clk_core leaves. The clk_fec tree is balanced so that scan_clk, which drives all four trees in scan_shift, keeps 0.6 ns of
+skew, and scan_clk reaches the clk_fec mux at the east pin over its own repeaters. The built trunk is checked against the
+limits below in both modes and at both corners. The tap latencies and the leaf bands of the tap table hold at the slow corner
+in func.
+
+===================================================  ===============
+Figure                                               Limit
+===================================================  ===============
+Tap place, gate centre against the planned point     20 um at most
+Tap latency against the plan, slow corner            0.10 ns at most
+clk_core insertion over flops and SRAM clock pins    3.0 ns at most
+clk_core skew over flops and SRAM clock pins         0.6 ns at most
+clk_cfg leaves against the clk_core flop mean        0.3 ns at most
+scan_clk skew over every tree in scan_shift          0.6 ns at most
+===================================================  ===============
+
+The first plan gave every tap 1.1 ns and every flop 2.2 ns, which leaves 1.1 ns for each regional tree and proved
+unbuildable. On the placed N = 2 netlist at the slow corner (placement estimates), the trees that reach every sink of a region
+in four levels take 1.0 to 1.2 ns from T_IN and T_BUF and 1.5 ns from T_TRL and T_OUT, whose farthest sinks lie 0.8 to 1.0 mm
+away, and the arm to T_BUF alone takes 1.0 ns. The leaves therefore move to 2.4 ns and the SRAM clock pins to 2.1 ns, and each
+tap takes the latency that its own tree leaves free. Every clk_core sink then stays within 2.55 ns, inside the 3.0 ns insertion
+budget, and within 0.55 ns of spread against the 0.6 ns skew limit. This plan was set before the placement of the frozen RTL.
+
+The trunk that flow/cts.tcl built on that netlist (run cts-5, placement estimates, 5% derate) is compared with the plan
+below. Flop leaves include the ungated ones of each tap.
+
+=====  ========  ========  ===============  ===============  ===============  ===============
+Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
+=====  ========  ========  ===============  ===============  ===============  ===============
+T_IN   1.16 ns   0.57 ns   2.36 to 2.48 ns  none             1.14 to 1.21 ns  none
+T_BUF  1.15 ns   0.61 ns   2.33 to 2.47 ns  2.11 to 2.14 ns  1.16 to 1.29 ns  1.03 to 1.06 ns
+T_TRL  0.83 ns   0.39 ns   2.33 to 2.46 ns  none             1.05 to 1.18 ns  none
+T_OUT  0.84 ns   0.40 ns   2.33 to 2.46 ns  2.06 to 2.13 ns  1.10 to 1.21 ns  0.95 to 1.04 ns
+=====  ========  ========  ===============  ===============  ===============  ===============
+
+Over every clk_core flop and SRAM clock pin the skew is 0.42 ns at the slow corner and 0.33 ns at the fast, and the insertion
+is at most 2.48 ns. The SRAM clock pins lead the flop mean by 0.29 ns, the clk_cfg leaves lie within 0.05 ns of the clk_core
+flop mean, and scan_clk has 0.42 ns and 0.33 ns of skew in scan_shift. Run route-2 built the first plan with its regional
+trees balanced only at their heads, and its routed leaves spread by about 0.5 ns in each region (1.01 ns of skew), so the
+routed trunk is judged again on extracted parasitics.
 
 7.4 Modes
 ---------
@@ -448,21 +476,25 @@ The plan coordinates in sections 7.3 and 8.2 scale with the outline.
 The floorplan follows the data flow from west to east with the clock entering at the middle of the south edge. All signal
 pins of both macros lie on Metal2 along one long edge, and Metal1 to Metal4 are blocked over the macro, so nets leave along the
 channel on Metal3 and Metal5. Every macro has a channel of its own, 70 um wide (about 330 horizontal tracks for its 108 or 140
-nets), which holds its output register, tie cells and hold buffers. The regions are listed below.
+nets), which holds its output register, tie cells and hold buffers. The regions are listed below in core microns of the fixed
+outline. The two columns are given as the floorplan places them, and the other regions were scaled from the first outline to
+fit between them.
 
-=================  ================================  ====================================================================
-Region             Place (core um)                   Contents
-=================  ================================  ====================================================================
-Buffer column      flush west and north, y 733+      4 x 256x48, pins down, each over its own 70 um channel
-Input              x 0 to 420, y 0 to 733            port registers within 100 um of the west pins, framing, NCO
-Trellis            x 420 to 1105, centre             state file, ACS units, rotators, scheduler near T_TRL
-Registers          north edge, x 597 to 1105         bdm_regs beside the AXI4-Lite pins
-History column     flush east and north, y 355+      6 x 256x64, pins down, each over its own 70 um channel
-History logic      x 950 to 1105                     history writer and backward pass beside the history channels
-Output             x 1105 to 1890, y 0 to 355        forward pass, output rotation, FIFO, decoder pins on the east edge
-=================  ================================  ====================================================================
+=================  ===================================  ==============================================================
+Region             Place (core um)                      Contents
+=================  ===================================  ==============================================================
+Buffer column      x 0 to 596, y 818 to 1578            4 x 256x48 at y 888, 1077, 1266 and 1455, each over its channel
+Input              x 0 to 470, y 0 to 818               port registers within 100 um of the west pins, framing, NCO
+Trellis            x 470 to 1329, centre                state file, ACS units, rotators, scheduler near T_TRL
+Registers          north edge, x 596 to 1329            bdm_regs beside the AXI4-Lite pins
+History column     x 1329 to 2114, y 440 to 1578        6 x 256x64 at y 510 to 1455, 189 um apart, each over its channel
+History logic      x 1205 to 1329, y 440 to 1578        history writer and backward pass beside the channel mouths
+Output             x 1329 to 2114, y 0 to 440           forward pass, output rotation, FIFO, decoder pins on the east edge
+=================  ===================================  ==============================================================
 
-The west edge carries 43 pins, the east 30, the north 99 and the south 22, each group beside its region.
+The regions are not fenced. In the placement of the N = 2 netlist the trellis logic spreads along the south of the core from
+the input region to below the history column, and the trunk plan of section 7.3 allows for that. The west edge carries 43
+pins, the east 30, the north 99 and the south 22, each group beside its region.
 
 8.3 Power grid
 --------------

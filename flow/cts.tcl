@@ -12,6 +12,32 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+set core_box    [$block getCoreArea]
+set core_left   [expr {[$core_box xMin] / double($dbu)}]
+set core_bottom [expr {[$core_box yMin] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Trunk plan
+# ----------------------------------------------------------------------------
+# Tap points are in core microns, latencies in ns at the slow corner, as the
+# specification's trunk plan gives them.
+set plan {
+    input    u_gate_input    235.0   420.0  1.10
+    buffers  u_gate_buffers  620.0  1200.0  1.15
+    trellis  u_gate_trellis  900.0   445.0  0.85
+    output   u_gate_output  1325.0   445.0  0.85
+}
+set flop_latency  2.40
+set sram_latency  2.10
+
+# Cells of the trunk, the trees and the padding
+set trunk_buffer  sg13g2_buf_16
+set trunk_step    650.0
+set upper_buffer  sg13g2_buf_16
+set lower_buffer  sg13g2_buf_8
+set pad_buffer    sg13g2_buf_2
+set tree_fanout   8
+
 # ----------------------------------------------------------------------------
 # Geometry and netlist edits
 # ----------------------------------------------------------------------------
@@ -22,28 +48,15 @@ proc point_of {inst} {
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Middle of the sinks' extent, with the outer tenth of them left out.
-proc centre_of {insts} {
-    set xs {}
-    set ys {}
-    foreach inst $insts {
-        lassign [point_of $inst] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set centre {}
-    foreach values [list $xs $ys] {
-        set sorted [lsort -real $values]
-        set last [expr {[llength $sorted] - 1}]
-        set low  [lindex $sorted [expr {round(0.05 * $last)}]]
-        set high [lindex $sorted [expr {round(0.95 * $last)}]]
-        lappend centre [expr {($low + $high) / 2.0}]
-    }
-    return $centre
-}
-
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
 }
 
 # A point that falls on a macro or its halo moves 4 um past the nearest
@@ -66,22 +79,14 @@ proc free_point {point} {
     return [list $x $y]
 }
 
+# A cell is centred on its point.
 proc place_inst {inst point} {
     global dbu
     lassign [free_point $point] x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
     $inst setPlacementStatus PLACED
-}
-
-# A buffer takes its net's name with a suffix, since Verilog keeps instance
-# and net names in one namespace.
-proc new_buffer {name master point input output} {
-    global db block
-    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
-    place_inst $inst $point
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    return $inst
 }
 
 proc new_net {name} {
@@ -89,9 +94,24 @@ proc new_net {name} {
     return [odb::dbNet_create $block $name]
 }
 
+# A buffer takes its net's name with a suffix, since Verilog keeps instance
+# and net names in one namespace. Its input is left open when none is given.
+proc new_buffer {name master point input output} {
+    global db block
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
+    place_inst $inst $point
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
 proc move_loads {iterms net} {
     foreach iterm $iterms {
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
         $iterm connect $net
     }
 }
@@ -117,155 +137,158 @@ proc stages_for {start end} {
     return [expr {max(1, int(ceil([distance $start $end] / $trunk_step)))}]
 }
 
-# Repeaters along a path that runs vertically first, evenly spaced, with the
-# last one at the end point. Returns the net that the last one drives.
-proc repeat_along {name start end stages input master} {
+# Point at a distance along a path that runs vertically first.
+proc along {start end length} {
     lassign $start x0 y0
     lassign $end   x1 y1
-    set rise   [expr {$y1 - $y0}]
-    set run    [expr {$x1 - $x0}]
-    set length [expr {abs($rise) + abs($run)}]
+    set rise [expr {$y1 - $y0}]
+    set run  [expr {$x1 - $x0}]
+    if {$length <= abs($rise)} {
+        return [list $x0 [expr {$y0 + ($rise < 0 ? -$length : $length)}]]
+    }
+    set rest [expr {$length - abs($rise)}]
+    return [list [expr {$x0 + ($run < 0 ? -$rest : $rest)}] $y1]
+}
+
+# Repeaters along a path, evenly spaced, with the last one at the end point.
+# Returns the net that the last one drives.
+proc repeat_along {name start end stages input master} {
+    set length [distance $start $end]
     set net $input
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set along [expr {$length * $stage / double($stages)}]
-        if {$along <= abs($rise)} {
-            set point [list $x0 [expr {$y0 + ($rise < 0 ? -$along : $along)}]]
-        } else {
-            set rest [expr {$along - abs($rise)}]
-            set point [list [expr {$x0 + ($run < 0 ? -$rest : $rest)}] $y1]
-        }
         set next [new_net ${name}_$stage]
-        new_buffer ${name}_$stage $master $point $net $next
+        new_buffer ${name}_$stage $master [along $start $end [expr {$length * $stage / double($stages)}]] $net $next
         set net $next
     }
     return $net
 }
 
-# Farthest-first seeds, then a few rounds of nearest-centre assignment.
-proc cluster {points count} {
-    set seeds [list [lindex $points 0]]
-    while {[llength $seeds] < $count} {
-        set far ""
-        set reach -1.0
-        foreach point $points {
-            set near [tcl::mathfunc::min {*}[lmap seed $seeds {distance $point $seed}]]
-            if {$near > $reach} {
-                set reach $near
-                set far $point
-            }
-        }
-        lappend seeds $far
+# Repeaters from a driver towards a load, one trunk step apart. A branch of
+# the trunk gets a first repeater of its own beside the driver, so that it
+# can be padded alone; in a tree the driver drives the first step itself.
+# Returns the net that reaches the load.
+proc feed {name net start end {own 0}} {
+    global trunk_step trunk_buffer
+    set length [distance $start $end]
+    set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+    for {set stage [expr {$own ? 0 : 1}]} {$stage < $stages} {incr stage} {
+        set next [new_net ${name}_feed$stage]
+        new_buffer ${name}_feed$stage $trunk_buffer [along $start $end [expr {$length * $stage / double($stages)}]] \
+            $net $next
+        set net $next
     }
-    for {set round 0} {$round < 8} {incr round} {
-        set members [lrepeat [llength $seeds] {}]
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Balanced trees
+# ----------------------------------------------------------------------------
+# Items are {x y iterm}. Each cut splits them into parts of equal count
+# across the longer side of their extent.
+proc bisect {items parts} {
+    if {$parts <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set lower  [expr {$parts / 2}]
+    set cut    [expr {int(round([llength $items] * $lower / double($parts)))}]
+    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $lower] \
+                   [bisect [lrange $sorted $cut end] [expr {$parts - $lower}]]]
+}
+
+proc levels_for {count} {
+    global tree_fanout
+    set levels 1
+    while {pow($tree_fanout, $levels) < $count} {
+        incr levels
+    }
+    return $levels
+}
+
+# A tree of the given number of buffer levels over the sinks, so that every
+# sink sees the same count of tree buffers. The fanout is the least that
+# reaches every sink in that many levels, so that each part stays compact.
+# Each buffer sits at the centroid of its loads unless a point is given.
+# Returns {x y input} of its top buffer.
+proc grow_tree {name items levels {point ""} {fanout ""}} {
+    global tree_fanout upper_buffer lower_buffer
+    if {$fanout eq ""} {
+        set fanout [expr {min($tree_fanout, max(2, int(ceil(pow([llength $items], 1.0 / $levels) - 1e-9))))}]
+    }
+    if {$levels == 1} {
+        if {[llength $items] > $tree_fanout} {
+            error "cts: $name would drive [llength $items] sinks"
+        }
+        set children $items
+        set master $lower_buffer
+    } else {
+        set below [expr {pow($fanout, $levels - 1)}]
+        set parts [expr {min($fanout, int(ceil([llength $items] / $below)))}]
+        set children {}
         set index 0
-        foreach point $points {
-            set best 0
-            set closest [distance $point [lindex $seeds 0]]
-            for {set seed 1} {$seed < [llength $seeds]} {incr seed} {
-                set length [distance $point [lindex $seeds $seed]]
-                if {$length < $closest} {
-                    set closest $length
-                    set best $seed
-                }
+        foreach part [bisect $items $parts] {
+            if {[llength $part] > 0} {
+                lappend children [grow_tree ${name}_$index $part [expr {$levels - 1}] "" $fanout]
+                incr index
             }
-            lset members $best [concat [lindex $members $best] $index]
-            incr index
         }
-        set members [lsearch -all -inline -not -exact $members {}]
-        set seeds {}
-        foreach indices $members {
-            set xs [lmap i $indices {lindex $points $i 0}]
-            set ys [lmap i $indices {lindex $points $i 1}]
-            lappend seeds [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        }
+        set master $upper_buffer
     }
-    return $members
-}
-
-# Sinks split into the fewest groups, up to the limit, whose extent stays
-# within the span.
-proc split_sinks {sinks span limit} {
-    set points [lmap iterm $sinks {point_of [$iterm getInst]}]
-    for {set count 1} {$count <= $limit} {incr count} {
-        set groups [cluster $points $count]
-        set widest 0.0
-        foreach indices $groups {
-            set xs [lmap i $indices {lindex $points $i 0}]
-            set ys [lmap i $indices {lindex $points $i 1}]
-            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-            set widest [expr {max($widest, $extent)}]
-        }
-        if {$widest <= $span} {
-            break
-        }
+    if {$point eq ""} {
+        set point [free_point [centroid $children]]
     }
-    return [lmap indices $groups {lmap i $indices {lindex $sinks $i}}]
-}
-
-# Each group of sinks is fed from the head over its own repeaters and gets
-# its own tree. Returns the nets of the trees.
-proc feed_groups {name head_net start sinks limit} {
-    global trunk_buffer group_span
-    set nets {}
+    set net  [new_net $name]
+    set inst [new_buffer $name $master $point NULL $net]
     set index 0
-    foreach group [split_sinks $sinks $group_span $limit] {
-        set centre [free_point [centre_of [lmap iterm $group {$iterm getInst}]]]
-        set net [repeat_along ${name}_$index $start $centre [stages_for $start $centre] $head_net $trunk_buffer]
-        move_loads $group $net
-        lappend nets [$net getName]
+    foreach child $children {
+        set branch [feed ${name}_$index $net $point [lrange $child 0 1]]
+        move_loads [list [lindex $child 2]] $branch
         incr index
     }
-    return $nets
+    return [list {*}$point [$inst findITerm A]]
+}
+
+proc sink_items {iterms} {
+    return [lmap iterm $iterms {list {*}[point_of [$iterm getInst]] $iterm}]
 }
 
 # ----------------------------------------------------------------------------
 # Regions and sinks
 # ----------------------------------------------------------------------------
-# Each regional gate names its tap. The gated sinks are the loads of the
+# Each regional gate names its region. The gated sinks are the loads of the
 # gate's output, the always-on sinks the remaining loads of the core clock.
-set tap_of {
-    u_gate_input    input
-    u_gate_buffers  buffers
-    u_gate_trellis  trellis
-    u_gate_output   output
-}
-
 set core_mux [$block findInst u_mux_core.u_cell]
 set core_net [output_net $core_mux X]
 
 set regions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+foreach {region gate_name x y latency} $plan {
+    set gate [$block findInst $gate_name.u_cell]
+    if {$gate eq "NULL"} {
+        error "cts: clock gate $gate_name of the plan not found"
     }
-    regexp {^([^.]+)\.} [$inst getName] -> gate
-    if {![dict exists $tap_of $gate]} {
-        error "cts: clock gate [$inst getName] has no tap in the plan"
-    }
-    set region [dict get $tap_of $gate]
-    set enable [[[[$inst findITerm GATE] getNet] getFirstOutput] getInst]
+    set enable [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
     set flops {}
     set srams {}
-    foreach iterm [loads_of [output_net $inst GCLK]] {
+    foreach iterm [loads_of [output_net $gate GCLK]] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             lappend srams $iterm
         } else {
             lappend flops $iterm
         }
     }
-    dict set regions $region [dict create gate $inst enable $enable flops $flops srams $srams]
+    set tap [list [expr {$core_left + $x}] [expr {$core_bottom + $y}]]
+    dict set regions $region [dict create gate $gate enable $enable flops $flops srams $srams tap $tap \
+        latency $latency]
 }
-if {[dict size $regions] != [dict size $tap_of]} {
-    error "cts: found [dict size $regions] regional gates, the plan has [dict size $tap_of]"
-}
-
-# Each tap sits in the middle of its gated sinks.
-dict for {region info} $regions {
-    set insts [lmap iterm [concat [dict get $info flops] [dict get $info srams]] {$iterm getInst}]
-    dict set regions $region tap [free_point [centre_of $insts]]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*gcp_* [[$inst getMaster] getName]]
+            && [lsearch -exact [lmap {region info} $regions {dict get $info gate}] $inst] < 0} {
+        error "cts: clock gate [$inst getName] has no tap in the plan"
+    }
 }
 
 # Always-on sinks join the nearest tap, and each enable register the tap
@@ -276,6 +299,7 @@ set free_sinks {}
 dict for {region info} $regions {
     lappend gate_pins [[dict get $info gate] findITerm CLK]
     dict set enables [[dict get $info enable] getName] $region
+    dict set free_sinks $region {}
 }
 foreach iterm [loads_of $core_net] {
     if {$iterm in $gate_pins} {
@@ -298,182 +322,128 @@ foreach iterm [loads_of $core_net] {
     dict lappend free_sinks $nearest $iterm
 }
 
+# One count of levels serves every flop tree of clk_core, the largest
+# region's, so that the branches match in depth and differ only in wire.
+set levels 1
+dict for {region info} $regions {
+    set levels [expr {max($levels, [levels_for [llength [dict get $info flops]]], \
+                                   [levels_for [llength [dict get $free_sinks $region]]])}]
+}
+
 dict for {region info} $regions {
     puts [format "cts: tap %-8s at (%7.1f, %7.1f)  gated %5d  sram %2d  free %4d  enable %s" $region \
         {*}[dict get $info tap] [llength [dict get $info flops]] [llength [dict get $info srams]] \
         [llength [dict get $free_sinks $region]] [[dict get $info enable] getName]]
 }
+puts "cts: $levels buffer levels below each tree's root"
 
 # ----------------------------------------------------------------------------
 # clk_core trunk
 # ----------------------------------------------------------------------------
 # A root buffer beside the mux feeds a spine that runs north to the hub,
-# level with the nearest tap, so that no arm turns back towards the entry.
-set trunk_buffer sg13g2_buf_16
-set trunk_step   650.0
-
+# level with the lowest tap, so that no arm turns back towards the entry.
 set root_point [point_of $core_mux]
 set root_net [repeat_along clk_core_root $root_point $root_point 1 $core_net $trunk_buffer]
 
 set hub_y [tcl::mathfunc::min {*}[lmap {region info} $regions {lindex [dict get $info tap] 1}]]
 set hub [free_point [list [lindex $root_point 0] [expr {max($hub_y, [lindex $root_point 1])}]]]
-
-set spine_stages [stages_for $root_point $hub]
-set hub_net [repeat_along clk_core_spine $root_point $hub $spine_stages $root_net $trunk_buffer]
-puts [format "cts: hub at (%.1f, %.1f), spine %d stages" {*}$hub $spine_stages]
+set hub_net [repeat_along clk_core_spine $root_point $hub [stages_for $root_point $hub] $root_net $trunk_buffer]
 
 # ----------------------------------------------------------------------------
-# Taps, gates and branch heads
+# Taps, gates and regional trees
 # ----------------------------------------------------------------------------
-# Each tap drives its gate and the head of its always-on branch, both beside
-# it. Below the gate a second head feeds the flop groups and the SRAM clocks.
-set head_buffer sg13g2_buf_8
-set group_span  700.0
-set rows {}
-set tree_nets {}
-set sram_nets {}
+# Each arm starts with a repeater of its own at the hub, where it is padded
+# later, and its last step drives the gate and the root of the always-on
+# tree at the tap. Below the gate, one root feeds the flop tree and another
+# the SRAM clocks.
+set roots {}
+set arms {}
 dict for {region info} $regions {
     set tap [dict get $info tap]
-    set tap_net [repeat_along clk_core_$region $hub $tap [stages_for $hub $tap] $hub_net $trunk_buffer]
+    set tap_net [feed clk_core_$region $hub_net $hub $tap 1]
+    set first [[$tap_net getFirstOutput] getInst]
+    while {[[$first findITerm A] getNet] ne $hub_net} {
+        set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    }
+    dict set arms $region $first
 
     set gate [dict get $info gate]
     place_inst $gate $tap
-    place_inst [dict get $info enable] [list [expr {[lindex $tap 0] + 10.0}] [lindex $tap 1]]
+    place_inst [dict get $info enable] [list [expr {[lindex $tap 0] + 20.0}] [lindex $tap 1]]
     move_loads [list [$gate findITerm CLK]] $tap_net
 
-    set free_head [new_net clk_core_${region}_free]
-    new_buffer clk_core_${region}_free $head_buffer $tap $tap_net $free_head
-    set nets [feed_groups clk_core_${region}_free $free_head $tap [dict get $free_sinks $region] 8]
-    lappend tree_nets {*}$nets
-    dict set rows "$region free" $nets
+    if {[llength [dict get $free_sinks $region]] > 0} {
+        set top [grow_tree clk_core_${region}_free [sink_items [dict get $free_sinks $region]] $levels $tap]
+        move_loads [list [lindex $top 2]] $tap_net
+        dict set roots "$region free" [list [[lindex $top 2] getInst] $flop_latency]
+    }
 
     set old_net [output_net $gate GCLK]
-    set gated_net [new_net clk_core_${region}_gated]
+    set gated_net [new_net clk_core_${region}_gclk]
     move_loads [list [$gate findITerm GCLK]] $gated_net
-    set gated_head [new_net clk_core_${region}_gated_head]
-    new_buffer clk_core_${region}_gated_head $trunk_buffer $tap $gated_net $gated_head
-    set limit [expr {[llength [dict get $info srams]] > 0 ? 7 : 8}]
-    set nets [feed_groups clk_core_${region}_gated $gated_head $tap [dict get $info flops] $limit]
-    lappend tree_nets {*}$nets
-    dict set rows "$region gated" $nets
+    set top [grow_tree clk_core_${region}_gated [sink_items [dict get $info flops]] $levels $tap]
+    move_loads [list [lindex $top 2]] $gated_net
+    dict set roots "$region gated" [list [[lindex $top 2] getInst] $flop_latency]
 
+    # SRAM clocks
+    # Each macro gets its own buffer at the mouth of its channel, on the side
+    # that faces the logic, and its clock runs along the channel to the pin.
+    # Buffers shared by three macros sat between their pins, and their nets
+    # crossed the column straight over the macros, where no layer runs
+    # vertically (run place-6's global-route probe).
     if {[llength [dict get $info srams]] > 0} {
         set sram_net [new_net clk_core_${region}_sram]
-        move_loads [dict get $info srams] $sram_net
-        new_buffer clk_core_${region}_sram $head_buffer $tap $gated_head $sram_net
-        lappend sram_nets $sram_net
+        set sram_root [new_buffer clk_core_${region}_sram $lower_buffer $tap $gated_net $sram_net]
+        set index 0
+        foreach iterm [dict get $info srams] {
+            set box   [[$iterm getInst] getBBox]
+            set left  [expr {[$box xMin] / double($dbu)}]
+            set right [expr {[$box xMax] / double($dbu)}]
+            set x [expr {($left + $right) / 2.0 > [lindex $root_point 0] ? $left - 12.0 : $right + 12.0}]
+            set y [expr {[$box yMin] / double($dbu) - $channel_width / 2.0}]
+            set mouth_net [new_net clk_core_${region}_sram_$index]
+            move_loads [list $iterm] $mouth_net
+            new_buffer clk_core_${region}_sram_$index $lower_buffer [list $x $y] $sram_net $mouth_net
+            incr index
+        }
+        dict set roots "$region sram" [list $sram_root $sram_latency]
     }
     odb::dbNet_destroy $old_net
 }
 
-# SRAM clocks
-# Each macro gets its own buffer at the mouth of its channel, on the side
-# that faces the logic, and its clock runs along the channel to the pin.
-# Buffers shared by three macros sat between their pins, and their nets
-# crossed the column straight over the macros, where no layer runs
-# vertically (run place-6's global-route probe).
-set core_box      [$block getCoreArea]
-set core_middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
-set sram_groups {}
-foreach sram_net $sram_nets {
-    set group 0
-    foreach iterm [loads_of $sram_net] {
-        set box  [[$iterm getInst] getBBox]
-        set left [expr {[$box xMin] / double($dbu)}]
-        set right [expr {[$box xMax] / double($dbu)}]
-        set x [expr {($left + $right) / 2.0 > $core_middle_x ? $left - 12.0 : $right + 12.0}]
-        set y [expr {[$box yMin] / double($dbu) - $channel_width / 2.0}]
-        set group_net [new_net [$sram_net getName]_$group]
-        move_loads [list $iterm] $group_net
-        new_buffer [$sram_net getName]_$group $head_buffer [list $x $y] $sram_net $group_net
-        lappend sram_groups [$group_net getName]
-        regexp {^clk_core_([a-z]+)_sram} [$sram_net getName] -> region
-        dict lappend rows "$region sram" [$group_net getName]
-        incr group
-    }
-}
-
 # ----------------------------------------------------------------------------
-# clk_cfg and clk_fec trunks
+# clk_cfg and clk_fec trees
 # ----------------------------------------------------------------------------
 # clk_cfg enters at the south beside clk_core and runs to the register file
-# at the north edge. clk_fec enters at the east edge beside its sinks.
+# at the north edge, where its tree starts. clk_fec enters at the east edge
+# beside its sinks.
 set cfg_mux [$block findInst u_mux_cfg.u_cell]
 set cfg_net [output_net $cfg_mux X]
-set cfg_sinks [loads_of $cfg_net]
-set cfg_tap [free_point [centre_of [lmap iterm $cfg_sinks {$iterm getInst}]]]
+set cfg_items [sink_items [loads_of $cfg_net]]
 set cfg_root [point_of $cfg_mux]
+set cfg_centre [free_point [centroid $cfg_items]]
 set cfg_root_net [repeat_along clk_cfg_root $cfg_root $cfg_root 1 $cfg_net $trunk_buffer]
-set cfg_tree [repeat_along clk_cfg_trunk $cfg_root $cfg_tap [stages_for $cfg_root $cfg_tap] $cfg_root_net $trunk_buffer]
-move_loads $cfg_sinks $cfg_tree
-set cfg_branch [$cfg_tree getName]
-lappend tree_nets $cfg_branch
-dict set rows "clk_cfg" [list $cfg_branch]
+set cfg_trunk [repeat_along clk_cfg_trunk $cfg_root $cfg_centre [stages_for $cfg_root $cfg_centre] \
+    $cfg_root_net $trunk_buffer]
+set top [grow_tree clk_cfg_tree $cfg_items [levels_for [llength $cfg_items]] $cfg_centre]
+move_loads [list [lindex $top 2]] $cfg_trunk
+dict set roots "clk_cfg" [list [[lindex $top 2] getInst] $flop_latency]
 
 set fec_mux [$block findInst u_mux_fec.u_cell]
 set fec_net [output_net $fec_mux X]
-lappend tree_nets [$fec_net getName]
-dict set rows "clk_fec" [list [$fec_net getName]]
+set fec_items [sink_items [loads_of $fec_net]]
+set top [grow_tree clk_fec_tree $fec_items [levels_for [llength $fec_items]] [point_of $fec_mux]]
+move_loads [list [lindex $top 2]] $fec_net
+set fec_root [[lindex $top 2] getInst]
 
 # scan_clk reaches the clk_fec mux over its own repeaters from the south.
 set scan_branch [[$fec_mux findITerm A1] getNet]
 set scan_driver [[$scan_branch getFirstOutput] getInst]
 set scan_start [point_of $scan_driver]
 set fec_point [point_of $fec_mux]
-set scan_end [repeat_along scan_clk_east $scan_start $fec_point [stages_for $scan_start $fec_point] $scan_branch $trunk_buffer]
+set scan_end [repeat_along scan_clk_east $scan_start $fec_point [stages_for $scan_start $fec_point] \
+    $scan_branch $trunk_buffer]
 move_loads [list [$fec_mux findITerm A1]] $scan_end
-
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Regional trees
-# ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the clock nets too. Dummy loads are left
-# out, and the tree builder finds no paths across the separate trees, since
-# the branches are balanced at their heads below.
-puts "cts: trees on $tree_nets"
-suppress_message CTS 179
-clock_tree_synthesis \
-    -clk_nets $tree_nets \
-    -root_buf $cts_root_buffer \
-    -buf_list $cts_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150 \
-    -dont_use_dummy_load
-
-# Wide tree nets
-# On a small group the tree builder can hang every leaf buffer on its root.
-# Such loads are split, in order along x, into groups of at most eight, each
-# behind a buffer of its own.
-proc split_wide_nets {net} {
-    global cts_cluster_size cts_root_buffer
-    set loads [loads_of $net]
-    if {[llength $loads] > $cts_cluster_size} {
-        set loads [lsort -real -index 0 [lmap iterm $loads {list [lindex [point_of [$iterm getInst]] 0] $iterm}]]
-        set count [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
-        set size  [expr {int(ceil([llength $loads] / double($count)))}]
-        for {set index 0} {$index < $count} {incr index} {
-            set pins [lmap entry [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
-                [lindex $entry 1] getName
-            }]
-            insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -load_pins $pins \
-                -buffer_name [$net getName]_split_$index -net_name [$net getName]_split_$index
-        }
-    }
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        switch -glob [[$inst getMaster] getName] {
-            sg13g2_buf_*   { split_wide_nets [output_net $inst X] }
-            sg13g2_slgcp_* { split_wide_nets [output_net $inst GCLK] }
-        }
-    }
-}
-
-split_wide_nets $core_net
-split_wide_nets $cfg_net
-split_wide_nets $fec_net
 
 detailed_placement
 global_connect
@@ -484,20 +454,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-
-proc leaves_below {net} {
-    set found {}
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend found {*}[leaves_below [output_net $inst X]]
-        } else {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
 
 # Latest rising arrival at a pin in one corner, in ns.
 proc late_arrival {iterm corner} {
@@ -514,13 +470,25 @@ proc late_arrival {iterm corner} {
         }
     }
     $paths finish
+    if {$latest eq ""} {
+        error "cts: no clock arrival at [$iterm getName]"
+    }
     return $latest
 }
 
-proc latencies {net corner} {
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Sink pins below a buffer, through the buffers of its tree.
+proc sinks_below {inst} {
     set found {}
-    foreach iterm [leaves_below [[ord::get_db_block] findNet $net]] {
-        lappend found [late_arrival $iterm $corner]
+    foreach iterm [loads_of [output_net $inst X]] {
+        if {[is_buffer [$iterm getInst]]} {
+            lappend found {*}[sinks_below [$iterm getInst]]
+        } else {
+            lappend found $iterm
+        }
     }
     return $found
 }
@@ -529,79 +497,129 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Delay stages go in right after the head of a branch.
-proc pad_branch {net count} {
-    global pad_buffer
-    set head [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
-    for {set stage 0} {$stage < $count} {incr stage} {
-        insert_buffer -buffer_cell $pad_buffer -net $net -location [point_of $head] \
-            -buffer_name ${net}_delay -net_name ${net}_delay
-    }
-}
-
-# Branches
-set flop_branches [lsearch -all -inline $tree_nets clk_core_*]
-set branches [concat $flop_branches $sram_groups [list $cfg_branch]]
-
-# Every branch is brought to the slowest flop branch, the SRAM clocks a set
-# lead ahead of it. The delay of one stage is measured on the first round.
-# Each slack report also brings the arrivals up to date.
-set pad_buffer sg13g2_buf_4
-set pad_delay  0.15
-set sram_lead  0.30
-report_worst_slack -max
-set before {}
-foreach net $branches {
-    dict set before $net [mean [latencies $net slow]]
-}
-set core_target [tcl::mathfunc::max {*}[lmap net $flop_branches {dict get $before $net}]]
-dict for {net latency} $before {
-    puts [format "cts: branch %-32s %5.2f ns before balance" $net $latency]
-}
-
-for {set round 0} {$round < 3} {incr round} {
-    set padded {}
-    foreach net $branches {
-        set target $core_target
-        if {$net in $sram_groups} {
-            set target [expr {$core_target - $sram_lead}]
-        }
-        set count [expr {int(round(($target - [dict get $before $net]) / $pad_delay))}]
-        if {$count > 0} {
-            pad_branch $net $count
-            dict set padded $net $count
-        }
-    }
-    if {[dict size $padded] == 0} {
-        break
-    }
+# Padding stages are legalized before each measurement, since a stack of
+# them left at one point read 0.1 ns early against its legal places.
+proc timing_update {} {
+    detailed_placement
     estimate_parasitics -placement
     report_worst_slack -max
-    set steps {}
-    dict for {net count} $padded {
-        set after [mean [latencies $net slow]]
-        lappend steps [expr {($after - [dict get $before $net]) / $count}]
-        dict set before $net $after
-    }
-    set pad_delay [mean $steps]
-    puts [format "cts: balance round %d, %d branches padded, %.3f ns a stage" $round [dict size $padded] $pad_delay]
 }
 
-# clk_fec
-# In scan shift scan_clk reaches the clk_fec mux through the east repeaters,
+# Padding stages go in front of a buffer's input, beside it.
+set pad_serial 0
+proc pad_input {inst count} {
+    global pad_buffer pad_serial
+    set input [$inst findITerm A]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set pad_net [new_net [$inst getName]_pad[incr pad_serial]]
+        new_buffer [$pad_net getName] $pad_buffer [point_of $inst] [$input getNet] $pad_net
+        move_loads [list $input] $pad_net
+    }
+}
+
+# Stages are rounded to the nearest count, so that the leaves settle
+# around their target.
+proc stages_in {room step} {
+    return [expr {max(0, int(floor($room / $step + 0.5)))}]
+}
+
+# The room of a buffer is the least, over the sinks below it, of the target
+# less the arrival. Padding at a buffer takes what its whole subtree can
+# take, less what was padded above it, so a short branch is padded once near
+# its root rather than at each of its leaves.
+proc subtree_room {inst target} {
+    global room
+    set least ""
+    foreach iterm [loads_of [output_net $inst X]] {
+        set load [$iterm getInst]
+        if {[is_buffer $load]} {
+            set value [subtree_room $load $target]
+        } else {
+            set value [expr {$target - [late_arrival $iterm slow]}]
+        }
+        if {$least eq "" || $value < $least} {
+            set least $value
+        }
+    }
+    dict set room $inst $least
+    return $least
+}
+
+proc pad_tree {inst given} {
+    global room padded pad_step
+    set count [stages_in [expr {[dict get $room $inst] - $given}] $pad_step]
+    if {$count > 0} {
+        pad_input $inst $count
+        incr padded $count
+        set given [expr {$given + $count * $pad_step}]
+    }
+    foreach iterm [loads_of [output_net $inst X]] {
+        if {[is_buffer [$iterm getInst]]} {
+            pad_tree [$iterm getInst] $given
+        }
+    }
+}
+
+# Arms
+# Each arm is padded at its first repeater until the gate's clock pin sees
+# the planned tap latency. The delay of one stage is measured on the way.
+set pad_step 0.12
+for {set round 0} {$round < 4} {incr round} {
+    timing_update
+    set before {}
+    dict for {region info} $regions {
+        set arrival [late_arrival [[dict get $info gate] findITerm CLK] slow]
+        set count [stages_in [expr {[dict get $info latency] - $arrival}] $pad_step]
+        puts [format "cts: arm %-8s tap %.3f ns, %d stages" $region $arrival $count]
+        if {$count > 0} {
+            pad_input [dict get $arms $region] $count
+            dict set before $region [list $arrival $count]
+        }
+    }
+    if {[dict size $before] == 0} {
+        break
+    }
+    timing_update
+    set steps {}
+    dict for {region entry} $before {
+        lassign $entry arrival count
+        set after [late_arrival [[dict get $regions $region gate] findITerm CLK] slow]
+        lappend steps [expr {($after - $arrival) / $count}]
+    }
+    set pad_step [mean $steps]
+    puts [format "cts: arm round %d, %.3f ns a stage" $round $pad_step]
+}
+
+# scan_clk reaches the clk_fec mux through the east repeaters in scan shift,
 # so the clk_fec leaves are brought that much ahead of the clk_core leaves.
-# A clock on the scan_clk port for the moment gives that delay.
+# A clock on the scan_clk port for the moment gives that delay. A new clock
+# leaves the others ideal, so every clock is propagated again after it.
 create_clock -name scan_branch -period 40.0 [get_ports scan_clk]
-report_worst_slack -max
+set_propagated_clock [all_clocks]
+timing_update
 set east_delay [expr {[late_arrival [$fec_mux findITerm A1] slow] - [late_arrival [$core_mux findITerm A1] slow]}]
 delete_clock [get_clocks scan_branch]
-set fec_target [expr {$core_target - $east_delay}]
-report_worst_slack -max
-set fec_latency [mean [latencies [$fec_net getName] slow]]
-set count [expr {int(round(($fec_target - $fec_latency) / $pad_delay))}]
-puts [format "cts: east branch %.3f ns, clk_fec %.3f ns, target %.3f ns, %d stages" $east_delay $fec_latency $fec_target $count]
-if {$count > 0} {
-    pad_branch [$fec_net getName] $count
+set_propagated_clock [all_clocks]
+dict set roots "clk_fec" [list $fec_root [expr {$flop_latency - $east_delay}]]
+puts [format "cts: east branch %.3f ns" $east_delay]
+
+# Trees
+for {set round 0} {$round < 6} {incr round} {
+    timing_update
+    set room {}
+    set padded 0
+    dict for {name entry} $roots {
+        lassign $entry inst target
+        subtree_room $inst $target
+        set arrivals [lmap iterm [sinks_below $inst] {late_arrival $iterm slow}]
+        puts [format "cts: %-16s target %.3f, leaves %.3f to %.3f ns" $name $target \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        pad_tree $inst 0.0
+    }
+    puts [format "cts: tree round %d, %d stages" $round $padded]
+    if {$padded == 0} {
+        break
+    }
 }
 
 detailed_placement
@@ -640,20 +658,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $report_dir/cts_endpoints.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $report_dir/cts_endpoints.txt
 
-# Latency by region
+# Latency by branch
 # The stage's database is saved already, so a failure here is printed with its
 # trace and leaves the database in place.
 if {[catch {
     set lines {}
     foreach corner {slow fast} {
-        set core {}
         lappend lines [format "%-16s %-6s %6s %6s %6s %6s" Branch Corner Min Mean Max Sinks]
-        dict for {row nets} $rows {
-            set values [concat {*}[lmap net $nets {latencies $net $corner}]]
-            if {![string match clk_* $row]} {
+        dict for {region info} $regions {
+            set value [late_arrival [[dict get $info gate] findITerm CLK] $corner]
+            lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" "$region tap" $corner $value $value $value 1]
+        }
+        set core {}
+        dict for {name entry} $roots {
+            set values [lmap iterm [sinks_below [lindex $entry 0]] {late_arrival $iterm $corner}]
+            if {![string match clk_* $name]} {
                 lappend core {*}$values
             }
-            lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" $row $corner [tcl::mathfunc::min {*}$values] \
+            lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" $name $corner [tcl::mathfunc::min {*}$values] \
                 [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
         }
         lappend lines [format "%-16s %-6s %6.2f %6.2f %6.2f %6d" clk_core $corner [tcl::mathfunc::min {*}$core] \

@@ -42,7 +42,7 @@ check-scan: $(SCAN_DB)
 	CHECK_WORK=$(CHECKS)/scan scripts/scan_shift_sim.sh $(SCAN_DB) $(SCAN_CHAINS)
 
 # Both modes are judged, and the target fails if either failed.
-check-trunk: $(TRUNK_DB)
+check-trunk: $(TRUNK_DB) doc/specification.rst
 	@status=0; \
 	for mode in func scan_shift; do \
 	    THREADS=$(CHECK_THREADS) TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_MODE=$$mode \

@@ -1,4 +1,4 @@
-# deliberate test bug: one trellis flop is clocked from the clk_core root
+# deliberate test bug: the trellis flop nearest the trellis gate is clocked from the clk_core root
 # ============================================================================
 # trunk_early_flop.sh : bad input for trunk_report.tcl
 # ============================================================================
