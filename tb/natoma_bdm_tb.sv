@@ -39,6 +39,7 @@ module natoma_bdm_tb;
   localparam int SETTING_STRAYS         = 6;
   localparam int SETTING_GAIN_RESET     = 7;
   localparam int SETTING_COST_RESET     = 8;
+  localparam int SETTING_TIMED          = 9;
 
   // minimum reset lengths
   localparam real CORE_RESET_NS = 80.0;
@@ -48,6 +49,27 @@ module natoma_bdm_tb;
   // scan clock and the longest wait for a ready output after a reset
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam int  READY_EDGES    = 16;
+
+  // The first burst after rst_core_n writes its first beat to the output FIFO
+  // 18n + 37 clk_core cycles after the edge that accepts its last symbol, one
+  // more for an odd n, and m_axis_tvalid rises at the fourth clk_fec edge after
+  // that write.
+  localparam int LONE_BASE_CYCLES   = 37;
+  localparam int LONE_SYMBOL_CYCLES = 18;
+  localparam int LONE_FEC_EDGES     = 4;
+
+  // A lone burst keeps its output whole when rst_fec_n falls more than nine
+  // clk_core edges before its first FIFO write, its forward pass waiting for
+  // the release, and loses the beats not yet taken when it falls later.
+  localparam int FEC_KEEP_CYCLES = 9;
+
+  // reset sweeps across an output FIFO transfer, in clk_core cycles from the
+  // first write of a three-symbol burst
+  localparam int SWEEP_SYMBOLS    = 3;
+  localparam int SWEEP_CORE_FIRST = -4;
+  localparam int SWEEP_FEC_FIRST  = -24;
+  localparam int SWEEP_LAST       = 14;
+  localparam int SWEEP_STEPS      = 3;
 
   // ==========================================================================
   // Ports
@@ -180,6 +202,21 @@ module natoma_bdm_tb;
 
   longint core_cycle = 0;
   longint cfg_cycle  = 0;
+  longint fec_cycle  = 0;
+
+  // recent edge times, to place output events against both clocks
+  localparam int EDGE_HISTORY = 256;
+  real core_edge_ns [0:EDGE_HISTORY-1];
+  real fec_edge_ns  [0:EDGE_HISTORY-1];
+
+  // clk_fec edges after time_ns up to now
+  function automatic int fec_edges_since(input real time_ns);
+    int edges;
+    edges = 0;
+    while (edges < EDGE_HISTORY - 1 && fec_edge_ns[(fec_cycle - edges) % EDGE_HISTORY] > time_ns)
+      edges++;
+    return edges;
+  endfunction
 
   // clk_cfg toggles on every rising clk_core edge of the same process, so
   // the two stay edge-aligned at any period
@@ -233,7 +270,8 @@ module natoma_bdm_tb;
   // ==========================================================================
 
   // stimulus line: {flags[3:0], gain[3:0], cost[11:0], idle[7:0], 3'b0, tlast, tuser[7:0], tdata[31:0]}
-  // flags: bit 0 writes gain and cost before the beat, bit 1 holds the beat for the test
+  // flags: bit 0 writes gain and cost before the beat, bit 1 holds the beat for the test,
+  // bit 2 times the burst's first output beat against the next timed entry of the settings
   logic [71:0] stimulus [0:STIMULUS_DEPTH-1];
 
   // expected line: {1'b0, agree, tlast, tuser[8:0], tdata[15:0]}
@@ -247,6 +285,7 @@ module natoma_bdm_tb;
   int burst_first  [0:BURST_DEPTH-1];
   int burst_length [0:BURST_DEPTH-1];
   longint burst_end_cycle [0:BURST_DEPTH-1];
+  real burst_start_ns [0:BURST_DEPTH-1];
 
   task automatic load_case(input string name);
     string folder;
@@ -292,6 +331,15 @@ module natoma_bdm_tb;
 
   typedef enum {FRAME_WAIT, FRAME_BURST, FRAME_DISCARD} frame_state_t;
 
+  // first burst opened after a core reset, timed to its first output beat
+  bit     lone_armed      = 1'b0;
+  int     lone_burst      = -1;
+  int     lone_length     = 0;
+  longint lone_last_cycle = -1;
+  int     lone_cycles     = -1;
+  int     lone_checked    = 0;
+  int     timed_bursts    = 0;
+
   frame_state_t frame_state   = FRAME_WAIT;
   int           frame_symbols = 0;
   int           frame_burst   = 0;
@@ -323,6 +371,10 @@ module natoma_bdm_tb;
           else if (burst_tag(opened_bursts) != user)
             fail($sformatf("case data: burst %0d tag %02h, expected stream %02h", opened_bursts, user, burst_tag(opened_bursts)));
           frame_burst = opened_bursts;
+          if (lone_armed) begin
+            lone_burst = frame_burst;
+            lone_armed = 1'b0;
+          end
           opened_bursts++;
           model_bursts++;
           frame_symbols = 0;
@@ -338,6 +390,10 @@ module natoma_bdm_tb;
                            burst_length[frame_burst]));
           if (!last)
             model_cuts++;
+          if (frame_burst == lone_burst) begin
+            lone_length     = frame_symbols;
+            lone_last_cycle = core_cycle;
+          end
           frame_state = last ? FRAME_WAIT : FRAME_DISCARD;
         end
       end
@@ -350,6 +406,7 @@ module natoma_bdm_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_ns[core_cycle % EDGE_HISTORY] = $realtime;
     symbols_seen[core_cycle[5:0]] = model_symbols;
     bursts_seen[core_cycle[5:0]]  = model_bursts;
     if (checks_on) begin
@@ -430,6 +487,13 @@ module natoma_bdm_tb;
         idle += random_range(1, extra_idle_max);
       repeat (idle)
         align_core();
+
+      // first output beat timed against the case data
+      if (line[70]) begin
+        lone_armed  = 1'b1;
+        lone_cycles = int'(settings[SETTING_TIMED + timed_bursts]);
+        timed_bursts++;
+      end
 
       // beat
       s_axis_tdata  = line[31:0];
@@ -604,6 +668,7 @@ module natoma_bdm_tb;
     skipped_bursts += candidate - out_burst;
     out_burst = candidate;
     out_beat  = 1;
+    burst_start_ns[candidate] = $realtime;
     out_open  = 1'b1;
     if (expected[burst_first[candidate]][26] && !soft_agrees(beat))
       fail($sformatf("burst %0d beat 0: soft quadrant disagrees with hard decision, got %s", candidate, describe(beat)));
@@ -612,6 +677,8 @@ module natoma_bdm_tb;
   endfunction
 
   always @(posedge clk_fec) begin
+    fec_cycle++;
+    fec_edge_ns[fec_cycle % EDGE_HISTORY] = $realtime;
     if (checks_on) begin
       if (!rst_fec_n) begin
         if (m_axis_tvalid)
@@ -632,6 +699,56 @@ module natoma_bdm_tb;
         if (m_axis_tvalid && m_axis_tready)
           output_beat({m_axis_tlast, m_axis_tuser, m_axis_tdata});
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lone burst latency
+  // --------------------------------------------------------------------------
+
+  function automatic int lone_write_cycles(input int symbols);
+    return LONE_BASE_CYCLES + LONE_SYMBOL_CYCLES * symbols + symbols % 2;
+  endfunction
+
+  function automatic void disarm_lone();
+    lone_armed      = 1'b0;
+    lone_burst      = -1;
+    lone_last_cycle = -1;
+    lone_cycles     = -1;
+  endfunction
+
+  // A lone burst after a core reset owns the next rising m_axis_tvalid. A
+  // timed burst waits for a rise that starts it, behind the bursts before it.
+  // A clk_fec edge within 10 ps of the write edge leaves the count to the
+  // simulator's order of events, so that case is not judged.
+  always @(posedge m_axis_tvalid) begin
+    longint write_cycle;
+    real    write_ns;
+    int     edges;
+    if (checks_on && lone_last_cycle >= 0 && !out_open &&
+        (lone_cycles < 0 || !m_axis_tuser[8] && m_axis_tuser[7:0] == burst_tag(lone_burst))) begin
+      write_cycle = lone_last_cycle + ((lone_cycles < 0) ? lone_write_cycles(lone_length) : lone_cycles);
+      if (m_axis_tuser[8] || m_axis_tuser[7:0] != burst_tag(lone_burst)) begin
+        fail($sformatf("first beat after the burst of %0d symbols carries tuser %03h, expected tag %02h", lone_length,
+                       m_axis_tuser, burst_tag(lone_burst)));
+      end else if (write_cycle > core_cycle || core_cycle - write_cycle >= EDGE_HISTORY - 1) begin
+        fail($sformatf("burst %0d of %0d symbols: m_axis_tvalid rose %0d clk_core cycles after its last symbol, expected its FIFO write at %0d and four clk_fec edges more",
+                       lone_burst, lone_length, core_cycle - lone_last_cycle, write_cycle - lone_last_cycle));
+      end else begin
+        write_ns = core_edge_ns[write_cycle % EDGE_HISTORY];
+        edges = fec_edges_since(write_ns);
+        if (write_ns - fec_edge_ns[(fec_cycle - edges) % EDGE_HISTORY] < 0.01 ||
+            fec_edge_ns[(fec_cycle - edges + 1) % EDGE_HISTORY] - write_ns < 0.01) begin
+          if (verbose)
+            $display("%0.1f ns: lone burst latency not judged, clk_fec edge on the write edge", $realtime);
+        end else if (edges != LONE_FEC_EDGES) begin
+          fail($sformatf("burst %0d of %0d symbols: m_axis_tvalid rose at clk_fec edge %0d after clk_core cycle %0d from its last symbol, expected edge %0d",
+                         lone_burst, lone_length, edges, write_cycle - lone_last_cycle, LONE_FEC_EDGES));
+        end else begin
+          lone_checked++;
+        end
+      end
+      disarm_lone();
     end
   end
 
@@ -690,8 +807,12 @@ module natoma_bdm_tb;
   // The remaining bursts may all have been lost to a reset, so a long quiet
   // stretch ends the wait when nothing more is owed.
   task automatic drain_output(input real timeout_ns);
-    real start_ns;
     wait (driver_done);
+    settle_output(timeout_ns);
+  endtask
+
+  task automatic settle_output(input real timeout_ns);
+    real start_ns;
     start_ns = $realtime;
     while (!output_complete()) begin
       #(1000.0);
@@ -717,6 +838,24 @@ module natoma_bdm_tb;
       waited++;
       if (waited > timeout_cycles) begin
         fail($sformatf("scenario: no burst reached beat %0d in time", beats));
+        return;
+      end
+    end
+  endtask
+
+  // The decoder stream has stood still for a while with no burst open.
+  task automatic wait_output_quiet();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      align_fec();
+      quiet = (m_axis_tvalid || out_open) ? 0 : quiet + 1;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("decoder stream still busy after %0d clk_fec cycles, burst %0d open at beat %0d", waited,
+                       out_burst, out_beat));
         return;
       end
     end
@@ -982,6 +1121,7 @@ module natoma_bdm_tb;
     if (verbose)
       $display("%0.1f ns: resets core %0.1f fec %0.1f cfg %0.1f ns, %0d bursts opened, out %0d beat %0d", $realtime,
                core_ns, fec_ns, cfg_ns, opened_bursts, out_burst, out_beat);
+    disarm_lone();
     if (core_ns > 0.0) begin
       rst_core_n = 1'b0;
       core_reset_model();
@@ -1014,18 +1154,23 @@ module natoma_bdm_tb;
   // assertion reaches every asynchronous reset as an edge. A register whose
   // reset net starts low in simulation would otherwise wait for a clock edge,
   // which a closed clock gate never gives it.
-  task automatic initial_reset();
+  task automatic initial_reset(input bit shortest = 1'b0);
     #60.0;
-    rst_core_n = 1'b0;
-    rst_cfg_n  = 1'b0;
-    rst_fec_n  = 1'b0;
-    checks_on  = 1'b1;
-    #200.0;
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
-    rst_fec_n  = 1'b1;
+    checks_on = 1'b1;
+    if (shortest) begin
+      pulse_resets(CORE_RESET_NS, FEC_RESET_NS, CFG_RESET_NS);
+    end else begin
+      rst_core_n = 1'b0;
+      rst_cfg_n  = 1'b0;
+      rst_fec_n  = 1'b0;
+      #200.0;
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      rst_fec_n  = 1'b1;
+    end
     repeat (8)
       align_core();
+    lone_armed = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1149,6 +1294,110 @@ module natoma_bdm_tb;
              core_func, cfg_func);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets across an output FIFO transfer
+  // --------------------------------------------------------------------------
+
+  // Each round sends a held three-symbol burst into a block left idle by a
+  // core reset, so that its first FIFO write falls on a known clk_core edge,
+  // and asserts the reset under test at one of three points in one clk_core
+  // cycle of the transfer. clk_fec drifts against clk_core from round to round,
+  // which moves the assertion across the clk_fec cycle too.
+  task automatic sweep_fifo_transfer(input bit core);
+    string name;
+    real   write_ns;
+    real   reset_ns;
+    int    whole_before;
+    int    closing_before;
+    int    beats_before;
+    int    taken;
+    int    outcome;
+    bit    kept;
+    int    counts [4];
+    int    places [0:7];
+    int    ahead;
+    int    edges;
+    int    rounds;
+
+    name = core ? "rst_core_n" : "rst_fec_n";
+    ready_percent = 100;
+    counts = '{0, 0, 0, 0};
+    places = '{default: 0};
+    ahead = 0;
+    rounds = 0;
+
+    for (int step = (core ? SWEEP_CORE_FIRST : SWEEP_FEC_FIRST) * SWEEP_STEPS; step < SWEEP_LAST * SWEEP_STEPS; step++) begin
+      wait (driver_parked || driver_done);
+      if (driver_done) begin
+        fail($sformatf("case data: the %s sweep ran out of held bursts after %0d rounds", name, rounds));
+        return;
+      end
+      wait_output_quiet();
+      if (!core || rounds == 0) begin
+        pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+        repeat (4)
+          align_core();
+      end
+
+      // burst into the idle block
+      whole_before   = whole_bursts;
+      closing_before = closing_beats;
+      beats_before   = output_beats;
+      lone_armed = 1'b1;
+      release_marker();
+      wait (lone_last_cycle >= 0);
+      if (lone_length != SWEEP_SYMBOLS) begin
+        fail($sformatf("case data: sweep burst of %0d symbols", lone_length));
+        return;
+      end
+      write_ns = core_edge_ns[lone_last_cycle % EDGE_HISTORY] + real'(lone_write_cycles(SWEEP_SYMBOLS)) * period_ns;
+
+      // reset at this round's point
+      reset_ns = write_ns + (real'(step) + 0.5) * period_ns / real'(SWEEP_STEPS);
+      #(reset_ns - $realtime);
+      if (reset_ns <= write_ns) begin
+        ahead++;
+      end else begin
+        edges = fec_edges_since(write_ns);
+        places[edges > 7 ? 7 : edges]++;
+      end
+      taken = output_beats - beats_before;
+      pulse_resets(core ? CORE_RESET_NS : 0.0, core ? 0.0 : FEC_RESET_NS, 0.0);
+      wait_output_quiet();
+
+      // outcome: 0 whole before any beat left, 1 lost, 2 cut, 3 whole
+      if (whole_bursts != whole_before)
+        outcome = (taken == 0) ? 0 : 3;
+      else if (output_beats != beats_before || closing_beats != closing_before)
+        outcome = 2;
+      else
+        outcome = 1;
+      if (verbose)
+        $display("%0.1f ns: %s sweep step %0d, %0d beats taken before the reset, outcome %0d", $realtime, name, step,
+                 taken, outcome);
+      kept = reset_ns < write_ns - real'(FEC_KEEP_CYCLES) * period_ns;
+      if (!core && kept && outcome != 0)
+        fail($sformatf("rst_fec_n %0.2f clk_core cycles from the first FIFO write: outcome %0d, expected the burst whole",
+                       (reset_ns - write_ns) / period_ns, outcome));
+      if (!core && !kept && (outcome == 0 || outcome == 3 && taken < SWEEP_SYMBOLS))
+        fail($sformatf("rst_fec_n %0.2f clk_core cycles from the first FIFO write: the burst came out whole after %0d beats had left",
+                       (reset_ns - write_ns) / period_ns, taken));
+      counts[outcome]++;
+      rounds++;
+    end
+
+    // every point of the crossing reached
+    for (int place = 0; place < 6; place++)
+      if (places[place] == 0)
+        fail($sformatf("scenario: no %s sweep point %0d clk_fec edges after the FIFO write", name, place));
+    if ((!core && counts[0] == 0) || counts[1] == 0 || counts[2] == 0 || counts[3] == 0)
+      fail($sformatf("scenario: %s sweep outcomes %0d, %0d, %0d and %0d", name, counts[0], counts[1], counts[2], counts[3]));
+    $display("%s sweep: %0d resets, %0d before the first FIFO write, then by clk_fec edges after it %0d %0d %0d %0d %0d %0d %0d %0d",
+             name, rounds, ahead, places[0], places[1], places[2], places[3], places[4], places[5], places[6], places[7]);
+    $display("%s sweep: %0d whole before any beat, %0d lost, %0d cut, %0d whole", name, counts[0], counts[1], counts[2],
+             counts[3]);
+  endtask
+
   // ==========================================================================
   // Figures
   // ==========================================================================
@@ -1245,13 +1494,16 @@ module natoma_bdm_tb;
     end
   endtask
 
-  // The decoder is held while full-length bursts arrive, so that the traced
-  // and waiting bursts keep their macros and a slot must wait for one.
+  // The decoder is held while full-length bursts arrive in an empty block, so
+  // that the traced and waiting bursts keep their macros and both slots wait
+  // for their second one. The pause must outlast those requests, which come
+  // about 96 us after the release at eight cycles a step.
   task automatic hold_decoder_for_macros();
     wait (driver_parked);
+    settle_output(400000.0);
     ready_pause = 1'b1;
     release_marker();
-    #(70000.0);
+    #(120000.0);
     ready_pause = 1'b0;
   endtask
 
@@ -1282,9 +1534,52 @@ module natoma_bdm_tb;
     run_stream("ramp", 200000.0);
   endtask
 
+  // A 40-symbol burst opens each round, then two 512-symbol bursts fill the
+  // trellis slots and two more wait for a slot, the older in buffer 0. In the
+  // second round the decoder is held until the older waiting burst has taken
+  // buffer 3, and the younger is then let into buffer 0. The older starts in
+  // the first slot to finish either way, so its first beat follows that of the
+  // burst before it in that slot by the same time.
+  task automatic search_order_round(input bit reversed, output real interval_ns);
+    int first;
+    wait (driver_parked);
+    settle_output(100000.0);
+    first = opened_bursts;
+    ready_pause = reversed;
+    release_marker();
+    if (reversed) begin
+      wait (driver_parked);
+      repeat (16)
+        align_core();
+      ready_pause = 1'b0;
+      wait_burst_out(first, 40000);
+      repeat (16)
+        align_core();
+      release_marker();
+    end
+    wait_burst_out(first + 3, 400000);
+    interval_ns = burst_start_ns[first + 3] - burst_start_ns[first + 1];
+  endtask
+
   task automatic test_order();
-    watchdog_ns = 400000.0;
-    run_stream("order", 200000.0);
+    real in_order_ns;
+    real reversed_ns;
+    watchdog_ns = 700000.0;
+    load_case("order");
+    initial_reset();
+    start_stimulus();
+
+    search_order_round(1'b0, in_order_ns);
+    search_order_round(1'b1, reversed_ns);
+    $display("order: older waiting burst out %0.1f ns after the burst it follows, %0.1f ns from the higher buffer",
+             in_order_ns, reversed_ns);
+    if (reversed_ns - in_order_ns > 2.0 * fec_period_ns || in_order_ns - reversed_ns > 2.0 * fec_period_ns)
+      fail($sformatf("the older of two waiting bursts starts out %0.1f ns after the burst before it from buffer 3, %0.1f ns from buffer 0",
+                     reversed_ns, in_order_ns));
+
+    drain_output(200000.0);
+    check_counters("end of run");
+    check_case_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1327,13 +1622,44 @@ module natoma_bdm_tb;
     #0.1;
     pulse_resets(CORE_RESET_NS, 0.0, 0.0);
 
-    drain_output(200000.0);
+    wait (driver_parked);
+    settle_output(200000.0);
     check_counters("after the core resets");
-    check_case_counters();
     read_expect(ADDR_LOOP_GAIN, stimulus[0][66:64], RESP_OKAY, "LOOP_GAIN after the core resets");
     read_expect(ADDR_STEP_COST, stimulus[0][61:52], RESP_OKAY, "STEP_COST after the core resets");
     if (closing_beats != 1)
       fail($sformatf("%0d closing beats, expected 1", closing_beats));
+
+    // across the output FIFO
+    sweep_fifo_transfer(1'b1);
+
+    // A burst traced alone from each of buffers 1 to 3 is timed from the case,
+    // twice, a clk_core cycle apart. Against clk_fec's 10 ns, one of the two
+    // then shows a write one cycle early or late.
+    for (int round = 0; round < 6; round++) begin
+      int checked;
+      wait (driver_parked);
+      wait_output_quiet();
+      pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+      repeat (4 + round % 2)
+        align_core();
+      checked = lone_checked;
+      release_marker();
+      wait (driver_parked);
+      settle_output(100000.0);
+      if (lone_checked == checked)
+        fail($sformatf("scenario: the burst traced alone from buffer %0d was not timed", 1 + round / 2));
+    end
+
+    // one burst after a last reset
+    wait_output_quiet();
+    pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+    repeat (4)
+      align_core();
+    release_marker();
+    drain_output(200000.0);
+    check_counters("after the sweep");
+    check_case_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1343,7 +1669,7 @@ module natoma_bdm_tb;
   // The assertion moves across the beats of a burst, across the clk_fec
   // cycle, and into the gap where the next burst is traced backwards.
   task automatic test_reset_fec();
-    watchdog_ns = 600000.0;
+    watchdog_ns = 1000000.0;
     ready_percent = 85;
     load_case("reset_fec");
     initial_reset();
@@ -1364,11 +1690,22 @@ module natoma_bdm_tb;
       pulse_resets(0.0, (round % 3 == 0) ? FEC_RESET_NS + 45.0 : FEC_RESET_NS, 0.0);
       wait_whole_burst(40000);
     end
+    wait (driver_parked);
+    settle_output(200000.0);
+    check_counters("after the decoder-side resets");
+    $display("reset_fec: %0d bursts whole, %0d dropped by the resets", whole_bursts, skipped_bursts);
 
+    // across the output FIFO, then one burst after a last core reset
+    sweep_fifo_transfer(1'b0);
+    wait (driver_parked);
+    wait_output_quiet();
+    pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+    repeat (4)
+      align_core();
+    release_marker();
     drain_output(200000.0);
     check_counters("end of run");
     check_case_counters();
-    $display("reset_fec: %0d bursts whole, %0d dropped by the resets", whole_bursts, skipped_bursts);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1429,7 +1766,9 @@ module natoma_bdm_tb;
     extra_idle_percent = 20;
     extra_idle_max = 12;
     load_case("reset_all");
-    initial_reset();
+
+    // every reset at its minimum length from the random start state
+    initial_reset(1'b1);
     start_stimulus();
 
     order = '{0, 1, 2, 3, 0, 1, 2, 3};
@@ -1655,7 +1994,8 @@ module natoma_bdm_tb;
     endcase
 
     if (error_count == 0) begin
-      $display("%s: %0d bursts whole, %0d beats, %0.1f ns", test_name, whole_bursts, output_beats, $realtime);
+      $display("%s: %0d bursts whole, %0d beats, %0d lone latencies, %0.1f ns", test_name, whole_bursts, output_beats,
+               lone_checked, $realtime);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d error(s) in %s", error_count, test_name);

@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import bdm_model as model  # noqa: E402
+from model import scheduler_model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -23,7 +24,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 #
 # stimulus.hex, one channelizer beat a line, 18 digits:
 #   [71:68] flags     bit 0 writes LOOP_GAIN and STEP_COST before the beat,
-#                     bit 1 holds the beat until the run releases it
+#                     bit 1 holds the beat until the run releases it,
+#                     bit 2 times the burst's first output beat
 #   [67:64] gain      LOOP_GAIN for flag bit 0
 #   [63:52] cost      STEP_COST for flag bit 0
 #   [51:44] idle      clk_core cycles with tvalid low before the beat
@@ -43,15 +45,23 @@ CASES = os.path.join(ROOT, "tests", "cases")
 #   2..6    BURSTS, SYMBOLS, DROPS, CUTS, STRAYS at the end of the run
 #           (FFFFFFFF where the run's random resets decide them)
 #   7, 8    LOOP_GAIN and STEP_COST reset values
+#   9..15   for each timed burst in order, clk_core cycles from the edge that
+#           accepts its last symbol to its first output FIFO write
 
 FLAG_PROGRAM = 1
 FLAG_HOLD = 2
+FLAG_TIMED = 4
 NOT_FIXED = 0xFFFFFFFF
 
 GAIN_RESET = 4
 COST_RESET = 0x140
 
 AMPLITUDE = 1000
+
+# held three-symbol bursts of the output FIFO reset sweeps, one for each
+# assertion point (three per clk_core cycle from the first FIFO write)
+SWEEP_CORE_ROUNDS = (14 + 4) * 3
+SWEEP_FEC_ROUNDS = (14 + 24) * 3
 
 
 # ============================================================================
@@ -90,6 +100,7 @@ class Case:
         self.registers = (GAIN_RESET, COST_RESET)
         self.counts_from = 0
         self.counts_fixed = True
+        self.timed = []
 
     def stray(self, count=1, idle=0):
         for _ in range(count):
@@ -101,13 +112,15 @@ class Case:
         self.beats.append(Beat(frequency_word(freq), tag, 1, idle))
 
     def burst(self, length, tag, idle=0, gap=0, first_gap=None, amplitude=AMPLITUDE, es_n0_db=8.0, freq_turns=None,
-              residual=0.0, ramp=0.0, program=None, registers=None, hold_at=None, junk=False, tail_marker=False):
+              residual=0.0, ramp=0.0, program=None, registers=None, hold_at=None, junk=False, tail_marker=False,
+              timed=None):
         """Append a frequency beat and length symbols (cut at 512 by the framing).
 
         gap is the idle time before each symbol, or a (low, high) range drawn
         per symbol. program writes the registers through the bench before the
         burst, registers states what the run leaves in them without a write,
-        and hold_at marks beat 0 (the frequency beat) or symbol k + 1.
+        hold_at marks beat 0 (the frequency beat) or symbol k + 1, and timed
+        gives the cycles from the last symbol to the first FIFO write.
         """
         if freq_turns is None:
             freq_turns = self.random.uniform(-0.03, 0.03)
@@ -124,6 +137,9 @@ class Case:
         if registers is not None:
             self.registers = registers
         first.registers = self.registers
+        if timed is not None:
+            first.flags |= FLAG_TIMED
+            self.timed.append(timed)
         beats = [first]
 
         for k, (i, q) in enumerate(raw):
@@ -210,7 +226,8 @@ def write_case(case):
     fixed = [counts[key] for key in ("bursts", "symbols", "drops", "cuts", "strays")]
     if not case.counts_fixed:
         fixed = [NOT_FIXED] * 5
-    settings = [len(case.beats), len(lines)] + fixed + [GAIN_RESET, COST_RESET]
+    settings = [len(case.beats), len(lines)] + fixed + [GAIN_RESET, COST_RESET] + case.timed
+    assert len(settings) <= 16, "%s: too many timed bursts" % case.name
     with open(os.path.join(folder, "settings.hex"), "w") as handle:
         handle.write("\n".join("%08x" % value for value in settings) + "\n")
 
@@ -348,6 +365,13 @@ def order():
     case.burst(512, 0x7F)
     case.burst(1, 0x7F)
     case.burst(16, 0x7F)
+
+    # two bursts waiting for a slot, the older in buffer 0 and then in buffer 3
+    for round_tag in (0xB0, 0xB8):
+        case.burst(40, round_tag, hold_at=0)
+        for index in range(1, 4):
+            case.burst(512, round_tag + index)
+        case.burst(512, round_tag + 4, hold_at=0 if round_tag == 0xB8 else None)
     return case
 
 
@@ -361,14 +385,12 @@ def reset_core():
     case.burst(128, 0x31)
     case.burst(200, 0x32, gap=1, hold_at=61)
     case.burst(64, 0x33)
-
-    # the counters restart with the held frequency beat
-    case.counts_from = case.hold_index()
     case.burst(64, 0x34, hold_at=0)
     case.stray(count=2)
     case.empty(0x35)
     case.burst(64, 0x36)
     case.burst(32, 0x37)
+    sweep(case, SWEEP_CORE_ROUNDS, 0x38, traced_alone=True)
     return case
 
 
@@ -376,7 +398,34 @@ def reset_fec():
     case = Case("reset_fec", 109)
     for index in range(72):
         case.burst(case.random.randint(48, 80), 0x80 + index)
+    sweep(case, SWEEP_FEC_ROUNDS, 0xC8)
     return case
+
+
+def sweep(case, rounds, last_tag, traced_alone=False):
+    """Held bursts of a FIFO reset sweep, the bursts traced alone, and a last burst that the counters start at."""
+    for index in range(rounds):
+        case.burst(3, 0xA0 + index % 32, hold_at=0)
+
+    # After a core reset, short bursts take buffers 0 to k - 1 and leave before
+    # the 64-symbol burst in buffer k, searched in slot 1, is traced alone. Each
+    # group runs twice, a clk_core cycle apart against clk_fec.
+    if traced_alone:
+        for k, lengths in enumerate(([16, 64], [32, 16, 64], [16, 16, 16, 64]), 1):
+            for _ in range(2):
+                for index, length in enumerate(lengths):
+                    case.burst(length, 0xE0 + 8 * k + index, hold_at=0 if index == 0 else None,
+                               timed=first_write_cycles(lengths) if index == k else None)
+
+    case.counts_from = case.hold_index()
+    case.burst(16, last_tag, hold_at=0)
+
+
+def first_write_cycles(lengths):
+    """Cycles from the last symbol of the last burst to its first FIFO write, by the scheduler model."""
+    timing = scheduler_model.Timing()
+    burst = scheduler_model.simulate(lengths, timing)["bursts"][-1]
+    return burst.backward_end + 1 + timing.beat_latency - (burst.accepted + burst.length)
 
 
 def reset_cfg():
