@@ -20,7 +20,10 @@ DR-2   high      16 states over a full turn are four copies of a             16 
 DR-3   high      Fixed history pairs on alternating 512/64 bursts gave       History allocated per 256-symbol macro                      scheduler model table, bench ``mixed`` with
                  5.04 cycles a symbol                                                                                                    FIGURE symbol_rate_mixed_msps
 DR-4   high      A reset of one side alone broke the output framing or       Both FIFO resets synchronized into both domains, closing    bench ``reset_core``, ``reset_fec``,
-                 replayed FIFO words                                         beat with tuser[8], forward pass drop after rst_fec_n       ``reset_all``; sign-off crossings
+                 replayed FIFO words                                         beat with tuser[8], forward pass drop after rst_fec_n       ``reset_all``, with each reset swept across
+                                                                                                                                         a FIFO transfer (54 and 114 points, every
+                                                                                                                                         clk_fec edge 0 to 5 after the write);
+                                                                                                                                         sign-off crossings
 DR-5   high      60 um channels and columns narrower than the macros         70 um channel per macro, column sizes from the LEF          placement and global route overflow, CI
                  overflowed                                                                                                              floorplan check
 DR-6   high      SRAM read 5.6 ns with derate, hold 0.84 to 0.96 ns          A_DOUT registered in the channel, macros clocked 0.3 ns     setup and hold on SRAM pins after routing:

@@ -90,6 +90,11 @@ Each output beat carries one symbol: soft_i and soft_q are 7-bit signed, and har
 (-, +), 2 for (-, -), 3 for (+, -)). tuser[7:0] is the burst's tag and tlast marks its last symbol. Bursts leave in the order of
 their frequency beats. A presented beat is held until it is accepted.
 
+After rst_core_n, a burst of n symbols that finds the block empty writes its first beat to the output FIFO 18n + 37 clk_core
+cycles after the clk_core edge that accepts its last symbol, or 18n + 38 for an odd n. m_axis_tvalid rises at the fourth
+clk_fec edge after that write. Later bursts depend on the frame phase that the previous search left, and the scheduler model
+gives their times.
+
 tuser[8] marks a closing beat, which carries tlast, tdata = 0 and the tag of the burst it closes. It is sent only when a core reset
 cuts a burst of which the decoder has accepted at least one beat but not the last.
 
@@ -132,6 +137,7 @@ A long burst followed by a short one            the short one waits, and both le
 Several free buffers                            the lowest-numbered buffer is taken
 Several free history macros                     the lowest-numbered macro is taken
 Both trellis slots ask for a macro together     slot 0 is served first, slot 1 waits for the next free macro
+Several bursts ready and a trellis slot free    the oldest is searched first, whatever buffer it holds
 LOOP_GAIN written while a burst is searched     the burst keeps the value latched at its frequency beat
 ==============================================  ====================================================================
 
@@ -150,6 +156,9 @@ rst_core_n  80 ns          Every clk_core register resets and s_axis_tready is l
 rst_fec_n   80 ns          Every clk_fec register resets and m_axis_tvalid is low. Both FIFO pointers clear. The burst
                            in its forward pass is dropped, with its buffer and macros, and the next burst starts at its
                            first beat. A burst in its backward pass goes on, and its forward pass waits for the release.
+                           The core side sees the reset at the second clk_core edge after the pin falls, so a burst
+                           whose forward pass (which starts seven clk_core cycles before the first FIFO write) has not
+                           started by then is kept whole.
 rst_cfg_n   120 ns         The registers return to their reset values at clk_cfg edges and the AXI4-Lite ready outputs
                            are low. Bursts already opened keep their latched loop gain and step cost.
 ==========  =============  =============================================================================================
