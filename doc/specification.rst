@@ -536,3 +536,27 @@ burst edge cases, residual frequency and the quadrant wrap, burst order, and eac
 The project's own scripts cover the scan shift through every chain, a four-state simulation with no unknown control output after
 reset, trunk latency and skew per region against section 7.3, the idle ratio, utilization, IR drop and electromigration, the
 absence of TopMetal2, and the floorplan and scan targets in CI.
+
+The bench runs that cover each reset case of the requirements are listed below.
+
+=====================================  ===================================  ===================================  ==========================
+Case                                   rst_core_n                           rst_fec_n                            rst_cfg_n
+=====================================  ===================================  ===================================  ==========================
+Alone in mid-traffic                   reset_core (inside a burst and       reset_fec (16 points across beats    reset_cfg (while a burst
+                                       between bursts), reset_all           and gaps), counters, reset_all       streams in), reset_all
+Access in the first cycle after        reset_core (held beat taken when     reset_fec (decoder ready in every    reset_cfg (read and write
+release                                s_axis_tready rises), reset_all      cycle)                               in the first cycle)
+Minimum length, alone                  reset_core, reset_all (80 ns)        reset_fec (80 ns), counters          reset_cfg (120 ns)
+Minimum length, together               reset_all (first reset and two at    reset_all                            reset_all
+                                       random points)
+From a random start state              reset_all from random initial        reset_all, gate-level runs           reset_all, gate-level
+                                       values; gate-level runs from three                                        runs
+                                       random starts and all ones
+Each cycle of a transfer between       reset_core sweep, 54 points, 3 per   reset_fec sweep, 114 points, from    reaches neither side of
+clocks (output FIFO)                   clk_core cycle, 4 cycles before the  24 cycles before to 14 after         the FIFO
+                                       first write to 14 after
+=====================================  ===================================  ===================================  ==========================
+
+Each sweep fails if any clk_fec edge from 0 to 5 after the first FIFO write gets no reset, or if one of its outcome classes
+(lost, cut with a closing beat, whole) never occurs. Transfers from clk_cfg into clk_core (the loop gain latched at a frequency
+beat, a counter read) are not swept.
