@@ -124,33 +124,37 @@ set_false_path -hold -from [get_ports rst_cfg_n] -to $cfg_reset_pins
 # ----------------------------------------------------------------------------
 # FIFO crossings between clk_core and clk_fec
 # ----------------------------------------------------------------------------
-# A FIFO word is read only after its write pointer has passed two clk_fec
-# flops, so its data path is bounded by one clk_fec period and has no hold.
-set fifo_words [get_cells {u_out_fifo.entries*_reg}]
-set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_fec]
-# The word is stable for two clk_fec cycles before it is read, so no hold.
-set_false_path -hold -from $fifo_words -to [get_clocks clk_fec]
-
-# The Gray write pointer may change one bit per clk_core edge. Its bits are
-# held within one clk_fec period of each other at the first sync stage.
+# Each crossing is bounded by the shorter of the two periods, 7.5 ns. A Gray
+# pointer changes at most once per cycle of its own clock and must never have
+# two changes in flight, so each bit reaches its first sync stage within the
+# shorter period, whichever side it starts from.
 set write_sync [get_pins {u_out_fifo.u_write_sync.stage1_q*_reg/D}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to $write_sync
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $write_sync
 # The first sync stage may go metastable by design, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $write_sync
 
-# The Gray read pointer is bounded by one clk_core period into its sync stage.
+# The Gray read pointer is bounded the same way into the clk_core side.
 set read_sync [get_pins {u_out_fifo.u_read_sync.stage1_q*_reg/D}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_fec] -to $read_sync
 # The first sync stage may go metastable by design, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_fec] -to $read_sync
+
+# A FIFO word is written on the clk_core edge that advances the write pointer
+# and is read only after that pointer has passed two clk_fec flops. With the
+# pointer's bound, the word settles before the pointer can announce it.
+set fifo_words [get_cells {u_out_fifo.entries*_reg}]
+set_max_delay 7.5 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_fec]
+# The word is stable for two clk_fec cycles before it is read, so no hold.
+set_false_path -hold -from $fifo_words -to [get_clocks clk_fec]
 
 # ----------------------------------------------------------------------------
 # Scan link into the clk_fec tree
 # ----------------------------------------------------------------------------
 # The lockup latch that feeds the clk_fec part of the last chain holds
 # clk_core data. The link moves data only in scan shift, where one clock
-# drives both trees, so here it is bounded like the FIFO crossings.
+# drives both trees, so here it is bounded like the FIFO crossings, by the
+# shorter of the two periods.
 set fec_lockup [get_cells {scan_lockup_u_mux_fec_u_cell}]
-set_max_delay 10.0 -ignore_clock_latency -from $fec_lockup -to [get_clocks clk_fec]
+set_max_delay 7.5 -ignore_clock_latency -from $fec_lockup -to [get_clocks clk_fec]
 # In functional mode the link carries nothing, so it has no hold check.
 set_false_path -hold -from $fec_lockup -to [get_clocks clk_fec]

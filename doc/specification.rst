@@ -500,8 +500,13 @@ pins, the east 30, the north 99 and the south 22, each group beside its region.
 --------------
 
 The grid has Metal1 rails, horizontal Metal5 stripes that also cross the macros' Metal4 supply pins, and vertical TopMetal1
-straps that are the block's supply pins. TopMetal2 is left to the chip. Signals use Metal2 to Metal5. Static IR drop must stay
-within 2% per rail with the chip grid feeding the TopMetal1 straps, and DC electromigration limits must hold.
+straps that are the block's supply pins. TopMetal2 is left to the chip. Signals use Metal2 to Metal5, and TopMetal1 between
+the straps. Static IR drop must stay within 2% per rail with the chip grid feeding the TopMetal1 straps, and DC electromigration
+limits must hold.
+
+The straps are 2.2 um wide, VDD and VSS alternating every 38.4 um (76.8 um per net). Each strap drops a stack of vias to every
+Metal1 rail it crosses, which blocks the tracks of every lower layer, so the pitch is chosen to put one strap in the halo gap
+beside each macro column, where no rail runs, and none across a channel mouth.
 
 9. Timing budgets
 =================

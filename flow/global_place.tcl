@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/repair.tcl
 load_stage pdn
 
 set_dont_use $place_dont_use
@@ -44,6 +45,17 @@ foreach layer [array names route_adjust] {
 
 global_placement -density $place_density -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+# The SRAM read registers go under their A_DOUT pins once the cells are
+# spread and before the scan chains are ordered. Moved only after the chains
+# were stitched, their scan nets crossed the history column (484 overflows
+# in a three-iteration global-route probe, against 88). Held under their pins
+# while the cells were spread, they drew the bank select logic under the
+# column, whose read nets then crossed the macros (806 overflows).
+place_read_registers
 
 # ----------------------------------------------------------------------------
 # Scan chains

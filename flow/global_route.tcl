@@ -52,7 +52,10 @@ report_tns
 # Antennas
 # ----------------------------------------------------------------------------
 repair_antennas -iterations 5
-check_antennas
+if {[check_antennas] > 0} {
+    save_stage global_route_antenna
+    error "antenna ratio broken after the repair, database written to global_route_antenna.odb"
+}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -28,14 +28,13 @@ buffer_ports -inputs -outputs
 # column and their nets crossed the macros (2,697 overflows).
 #
 # A macro whose channel opens to the core's logic on one side only (the
-# history column stands against the core's east edge) gets its logic cells
-# beside that mouth, in rows, and only its ties under their pins. Its cells
-# share the write data, address and read buses with the other banks, and
-# under their pins those nets ran from channel to channel straight across the
-# macros, where no layer runs vertically (run cts-2's global-route probe:
-# 4,203 overflows, all over the history column). At the mouth, the shared
-# nets run between channels beside the column, and each bank's own nets run
-# along its channel.
+# history column stands against the core's east edge) gets its write-side
+# logic beside that mouth, in rows. Its cells share the write data and
+# address buses with the other banks, and under their pins those nets ran
+# from channel to channel straight across the macros, where no layer runs
+# vertically (run cts-2's global-route probe: 4,203 overflows, all over the
+# history column). At the mouth, the shared nets run between channels beside
+# the column, and each bank's own nets run along its channel.
 set dbu [$block getDbUnitsPerMicron]
 set channel_middle [expr {round($channel_width / 2.0 * $dbu)}]
 set channel_span   [expr {round($channel_width * $dbu)}]
@@ -45,9 +44,18 @@ set mouth_width    [expr {round(120.0 * $dbu)}]
 set core_box       [$block getCoreArea]
 set core_middle_x  [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
 set tie_masters    [list [lindex $tie_high 0] [lindex $tie_low 0]]
+
+# Read registers
+# They went under their pins before the scan chains were stitched. Setting
+# them again undoes any shift by the legalizer and gives the cells that the
+# steps below must leave in place.
+set read_cells [place_read_registers]
+
+# Write side and ties
 set moved 0
 set mouthed 0
 set mouth_all {}
+set pin_chains {}
 
 foreach macro [$block getInsts] {
     if {[lsearch -exact $sram_macros [[$macro getMaster] getName]] < 0} {
@@ -60,7 +68,8 @@ foreach macro [$block getInsts] {
     set mouth_cells {}
     foreach term [$macro getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [llength [$net getITerms]] != 2} {
             continue
         }
         foreach other [$net getITerms] {
@@ -68,12 +77,36 @@ foreach macro [$block getInsts] {
             if {$cell eq $macro || [[$cell getMaster] isBlock]} {
                 continue
             }
-            set pin_x [lindex [$term getAvgXY] 1]
+            # A chain of the placement's buffers before the pin goes, and the
+            # gate behind it is moved. When only the last buffer moved, its
+            # gate could stay south of the history column, and the net from
+            # there was buffered straight over the macros (81 write gates in
+            # a trial placement).
+            while {[string match place* [$cell getName]]
+                    && [string match *_buf_* [[$cell getMaster] getName]]} {
+                set input [[$cell findITerm A] getNet]
+                if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] > 0} {
+                    break
+                }
+                set driver ""
+                foreach source [$input getITerms] {
+                    if {[$source isOutputSignal]} {
+                        set driver [$source getInst]
+                    }
+                }
+                if {$driver eq "" || [[$driver getMaster] isBlock]
+                        || [llength [output_nets $driver]] != 1} {
+                    break
+                }
+                lappend pin_chains [$cell getName]
+                set cell $driver
+            }
+            set x [pin_x $term]
             if {$west_mouth && [lsearch -exact $tie_masters [[$cell getMaster] getName]] < 0} {
-                lappend mouth_cells [list $pin_x $cell]
+                lappend mouth_cells [list $x $cell]
                 continue
             }
-            $cell setLocation $pin_x $pin_y
+            $cell setLocation $x $pin_y
             $cell setPlacementStatus PLACED
             incr moved
         }
@@ -86,7 +119,8 @@ foreach macro [$block getInsts] {
         set listed [lmap entry $mouth_cells {lindex $entry 1}]
         foreach cell [$block getInsts] {
             set master [$cell getMaster]
-            if {[$master isBlock] || [lsearch -exact $tie_masters [$master getName]] >= 0} {
+            if {[$master isBlock] || [lsearch -exact $tie_masters [$master getName]] >= 0
+                    || [lsearch -exact $read_cells $cell] >= 0} {
                 continue
             }
             lassign [$cell getLocation] cell_x cell_y
@@ -117,7 +151,11 @@ foreach macro [$block getInsts] {
         lappend mouth_all $cell
     }
 }
-puts "place: $moved cells moved under their SRAM pins, $mouthed to their channel's mouth"
+puts "place: $moved cells moved under their SRAM pins, $mouthed to their channel's mouth,\
+    [llength $pin_chains] placement buffers taken off their pins"
+if {[llength $pin_chains] > 0} {
+    remove_buffers {*}$pin_chains
+}
 
 # The timing-driven global placement buffered the moved cells' inputs for
 # their old places, and such a tree is a chain of small buffers to the new
@@ -126,7 +164,7 @@ puts "place: $moved cells moved under their SRAM pins, $mouthed to their channel
 # the nets anew. Removing every buffer instead cost 0.4 ns elsewhere, where
 # the placement's own buffering served (run place-4).
 set fanin_buffers {}
-set pending $mouth_all
+set pending [concat $mouth_all $read_cells]
 while {[llength $pending] > 0} {
     set cell [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -149,6 +187,47 @@ puts "place: [llength $fanin_buffers] placement buffers taken off the channel ce
 if {[llength $fanin_buffers] > 0} {
     remove_buffers {*}$fanin_buffers
 }
+
+# Input pin buffers
+# Every address, data, enable and mask pin whose driver stays away from it
+# (at a history mouth, or shared with other loads) gets a buffer of its own
+# under the pin. The macro's 0.595 ns input limit then rests on a few
+# microns of wire, and the long run along the channel ends at a cell input
+# (eco-1: 46 write pins over the limit, up to 1.41 ns).
+set pin_buffer   sg13g2_buf_2
+set pin_buffered 0
+foreach macro [$block getInsts] {
+    if {[lsearch -exact $sram_macros [[$macro getMaster] getName]] < 0} {
+        continue
+    }
+    set pin_y [expr {[[$macro getBBox] yMin] - $channel_middle}]
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [lsearch -exact $tie_masters [[$driver getMaster] getName]] >= 0} {
+            continue
+        }
+        set x [pin_x $term]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $pin_y) <= $channel_span} {
+            continue
+        }
+        set pin_name "[$macro getName]/[[$term getMTerm] getName]"
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$pin_buffer] 0] -load_pins [get_pins $pin_name] \
+            -buffer_name sram_pin_buffer_$pin_buffered \
+            -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+        incr pin_buffered
+    }
+}
+puts "place: $pin_buffered SRAM input pins buffered in their channels"
 
 # ----------------------------------------------------------------------------
 # Design repair

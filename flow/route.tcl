@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : detailed route
+# route.tcl : detailed route, antennas and extraction
 # ============================================================================
 
 source flow/load.tcl
@@ -26,17 +26,19 @@ save_stage route
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Long wires that the detailed route adds can break the antenna rules again
-# (29 nets on run route-2). Diodes go in and the router repairs around them,
-# up to five times, with the filler out of their way meanwhile.
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-    remove_fillers
-    repair_antennas
-    filler_placement $fill_cells
-    global_connect
-    route_in_detail
-    incr rounds
-}
-check_antennas
+# The filler leaves room for the diodes and comes back after the last round.
+remove_fillers
+repair_routed_antennas route_in_detail route
+filler_placement $fill_cells
+global_connect
 save_stage route
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The ECO stage starts from these files, because extraction rewrites the
+# wires that it keeps.
+extract_corners $build_dir/route
+report_worst_slack -max
+report_worst_slack -min
+report_tns
