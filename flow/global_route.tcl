@@ -22,6 +22,12 @@ limit_slew
 # route-1, 585 overflows after 50 iterations on Metal2 to Metal5). TopMetal2
 # carries nothing.
 set route_top TopMetal1
+
+# The read registers sit in the channels now, so their nets run along them on
+# Metal3 past the straps' via stacks. At 0.50 two channel gcells beside a
+# strap stayed one track short (run route-4, 50 iterations).
+set route_adjust(Metal3) 0.45
+
 set_routing_layers -signal ${signal_layer_min}-${route_top} -clock ${signal_layer_min}-${route_top}
 foreach layer [array names route_adjust] {
     set_global_routing_layer_adjustment $layer $route_adjust($layer)
