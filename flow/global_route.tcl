@@ -24,9 +24,63 @@ limit_slew
 set route_top TopMetal1
 
 # The read registers sit in the channels now, so their nets run along them on
-# Metal3 past the straps' via stacks. At 0.50 two channel gcells beside a
-# strap stayed one track short (run route-4, 50 iterations).
+# Metal3 and Metal5 past the straps' via stacks. Metal5 has no cell pins and
+# needs little reserve. At 0.50 and 0.15 two channel gcells beside a strap
+# stayed one track short (run route-4, 50 iterations).
 set route_adjust(Metal3) 0.45
+set route_adjust(Metal5) 0.05
+
+# The first strap inside each channel drops a via stack onto every rail of the
+# channel, where all of the channel's nets still run (route-4's overflows lay
+# in that strap's gcells). Those stacks are taken out: the rails keep the
+# stacks of the same net 76.8 um to either side. The strap's vias to the
+# Metal5 stripes stay.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(60.0 * $dbu)}]
+set span  [expr {round($channel_width * $dbu)}]
+set core  [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set windows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] > $middle_x} {
+        lappend windows [$box xMin] [expr {[$box xMin] + $reach}]
+    } else {
+        lappend windows [expr {[$box xMax] - $reach}] [$box xMax]
+    }
+    lappend windows [expr {[$box yMin] - $span}] [$box yMin]
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || ![regexp {^via([1-4]_[2-5]|5_6_[0-9]+_440)_} [$via getName]]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach {x0 x1 y0 y1} $windows {
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "global_route: $removed rail vias taken out under the first strap of each channel"
 
 set_routing_layers -signal ${signal_layer_min}-${route_top} -clock ${signal_layer_min}-${route_top}
 foreach layer [array names route_adjust] {
