@@ -26,8 +26,9 @@ set route_top TopMetal1
 # The read registers sit in the channels now, so their nets run along them on
 # Metal3 and Metal5 past the straps' via stacks. Metal5 has no cell pins and
 # needs little reserve. At 0.50 and 0.15 two channel gcells beside a strap
-# stayed one track short (run route-4, 50 iterations).
-set route_adjust(Metal3) 0.45
+# stayed one track short (run route-4, 50 iterations), and two more at 0.45
+# and 0.05 once the via stacks below were out.
+set route_adjust(Metal3) 0.40
 set route_adjust(Metal5) 0.05
 
 # The first strap inside each channel drops a via stack onto every rail of the
