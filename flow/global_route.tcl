@@ -88,7 +88,9 @@ foreach layer [array names route_adjust] {
     set_global_routing_layer_adjustment $layer $route_adjust($layer)
 }
 set_global_routing_layer_adjustment $route_top 0.15
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
+# At 0.40 and 0.05 one gcell beside the strap kept one track over after 50
+# iterations (route-4), so the router gets 100.
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt
 
 # Repairs at global route change cells and nets, so the router updates its
 # guides for them incrementally before the detailed route reads them. Setup
