@@ -1,9 +1,15 @@
 # ============================================================================
-# eco.tcl : constant nets, design rules and timing on the routed block
+# eco.tcl : repair on the routed block with incremental routing
 # ============================================================================
 
 source flow/load.tcl
 source flow/repair.tcl
+
+# The stage runs on a fixed thread count, whatever make is given, so that a
+# rerun on the same database repeats exactly.
+set eco_threads 8
+set_thread_count $eco_threads
+
 load_stage route
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -29,25 +35,60 @@ foreach inst [$block getInsts] {
 puts "eco: $renamed instances renamed apart from their nets"
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Routed parasitics
 # ----------------------------------------------------------------------------
-# The extraction is written out and read back for each corner, so that both
-# corners are timed on it.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_before.spef
+# The route stage extracted each corner after it wrote its database, because
+# extraction rewrites the wires that this stage keeps.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_before.spef
+    read_spef -corner $corner $build_dir/route_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Filler
+# Pins before the change
 # ----------------------------------------------------------------------------
-# The filler leaves room for the repair and comes back before the route.
+# Each routed net is described by its pins with the master, location and
+# orientation of their cells. A net whose description changes loses its
+# wires and is routed again. Every other wire stays.
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins [list [$inst getName] [[$term getMTerm] getName] \
+            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+# The router reads the guides of the routed nets from the database, so that
+# the nets it routes again find every other net in place, and then follows
+# each change until the repair is done.
 remove_fillers
+set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
+foreach layer [array names route_adjust] {
+    set_global_routing_layer_adjustment $layer $route_adjust($layer)
+}
+set_global_routing_layer_adjustment TopMetal1 0.15
+estimate_parasitics -global_routing
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Constant nets
@@ -123,45 +164,85 @@ global_connect
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-detailed_placement
+# Nets that the repair creates or changes are estimated from placement, and
+# all others take their extracted parasitics again. The estimate also settles
+# the edits above, which the repair refuses to start from otherwise (EST-0104).
+# The extraction still names the constant nets and their cells, so its
+# warnings about nets and cells that are gone are held back while it is read.
 estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_before.spef
+    read_spef -corner $corner $build_dir/route_$corner.spef
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0 -repair_tns 20
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+unsuppress_message STA 1648
+unsuppress_message STA 1650
 
-# Every signal and clock wire is removed and routed again from fresh guides.
-# Keeping the wires of untouched nets left the router with segments it
-# refused (DRT-1010, non-orthogonal wires at moved pins) on this block.
-set wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wires
+# Buffers are never removed here. A removal merges two nets, and the
+# incremental router cannot join a net that the repair created and that has
+# no guides yet (GRT-0703 on run eco-1).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] \
+                                                      {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-puts "eco: $wires wires removed"
-
-# The incremental router stopped inside the setup repair on this database
-# (GRT-0703, a pin that no segment reached), so the guides are made afresh.
-set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
-foreach layer [array names route_adjust] {
-    set_global_routing_layer_adjustment $layer $route_adjust($layer)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
-set_global_routing_layer_adjustment TopMetal1 0.15
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
-repair_antennas -iterations 5
-check_antennas
-filler_placement $fill_cells
 global_connect
+
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] \
+                                                    {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+puts "eco: $added cells added, $moved cells resized or moved, [llength $locked] cells kept in place"
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+set changed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "eco: wires of $changed changed nets removed"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router's first passes leave every net that kept its wires alone and
+# route the others from their new guides. Later passes may move a kept wire
+# that lies next to a violation.
 proc route_in_detail {} {
     global report_dir
     detailed_route \
@@ -171,18 +252,19 @@ proc route_in_detail {} {
 }
 
 route_in_detail
+repair_routed_antennas route_in_detail eco
 
-# The new route broke the antenna rule on 21 nets (run eco-1), so diodes go in
-# and the router repairs around them, as after the first detailed route.
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-    remove_fillers
-    repair_antennas
-    filler_placement $fill_cells
-    global_connect
-    route_in_detail
-    incr rounds
-}
-check_antennas
-
+# ----------------------------------------------------------------------------
+# Filler and database
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
 save_stage eco
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+extract_corners $build_dir/eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns

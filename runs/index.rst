@@ -29,6 +29,7 @@ eco-1      9cf4d50   sign-off        -0.75     -8.4       +0.05      0          
 place-9    5b47bef   placement       +0.03     0.00       -0.51      n/a         n/a    n/a
 place-10   d9c6472   placement       +0.04     0.00       -0.51      n/a         n/a    n/a
 route-3    bfd5e10   global route    +0.10     0.00       +0.05      22          n/a    n/a
+eco-2      680087e*  sign-off slack  -0.49     -4.65      +0.06      n/a         0      n/a
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -38,8 +39,9 @@ route-1 the overflow column gives Metal2 to Metal5, then Metal2 to TopMetal1 (50
 are in this folder: runs/cts-1_grt-1.rst for the first clock tree and global route, runs/place-ks.rst for the prefix-adder
 synthesis, runs/place-3_cts-2.rst for the channel placement and the planned trunk, runs/place-4_to_6.rst for the history mouths
 and the repair slew limit, runs/route-1.rst for the first global routes of the planned trunk, runs/route-2.rst for the first routed block and its
-sign-off runs, runs/eco-1.rst for the first ECO on it, runs/place-9_10.rst for the first placements with two ACS units, and runs/route-3.rst for the strap that blocked the history
-mouths.
+sign-off runs, runs/eco-1.rst for the first ECO on it, runs/place-9_10.rst for the first placements with two ACS units, runs/route-3.rst for the strap that blocked the history
+mouths, runs/correlation-1.rst for the flow's timing against sign-off's, and runs/eco-2.rst for the incremental ECO, which ran
+on route-2's database (four ACS units) with sign-off's slack check only.
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of
