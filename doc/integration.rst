@@ -25,9 +25,9 @@ west and east edges on Metal3. The pin groups are listed below by edge, with the
 =====  ======  =======  ============================================================  =====================
 Edge   Pins    Layer    Group                                                         Span (um)
 =====  ======  =======  ============================================================  =====================
-West   43      Metal3   s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,      y 780.36 to 875.28
+West   43      Metal3   s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,      y 770.28 to 805.56
                         s_axis_tready
-East   30      Metal3   clk_fec, rst_fec_n, m_axis_tdata, m_axis_tuser,               y 472.92 to 497.28
+East   30      Metal3   clk_fec, rst_fec_n, m_axis_tdata, m_axis_tuser,               y 403.20 to 427.56
                         m_axis_tlast, m_axis_tvalid, m_axis_tready
 North  99      Metal2   rst_cfg_n and every s_axil port                               x 1,028.16 to 1,323.84
 South  22      Metal2   clocks, core reset and scan ports                             x 960.96 to 1,162.56
@@ -48,7 +48,7 @@ scan_en               1,085.76
 scan_out[0] to [7]    1,095.36 to 1,162.56
 ====================  ====================
 
-clk_fec enters on the east edge at y 472.92, at the low end of the decoder group.
+clk_fec enters on the east edge at y 403.20, at the low end of the decoder group.
 
 3. Clocks
 =========
@@ -173,14 +173,14 @@ clk_core, clk_cfg and clk_fec are not used in scan_shift, since the clock muxes 
 ----------
 
 The block's supply pins are its vertical TopMetal1 straps, 2.20 um wide, which run over the full core height (y 6.9 to
-1,584.5). Each net has 28 straps at a pitch of 75.60 um, and the two nets alternate every 37.80 um. The strap positions are
-listed below.
+1,584.0). The straps have a pitch of 76.80 um for each net, and the two nets alternate every 38.40 um, so that one strap lies
+in the halo gap beside each macro column (x 601.04 and 1,330.64). The strap positions are listed below.
 
 =====  ======  ================================  ===========
 Net    Straps  Centre x (um)                     Width (um)
 =====  ======  ================================  ===========
-VSS    28      18.40 + 75.60 k, k = 0 to 27      2.20
-VDD    28      56.20 + 75.60 k, k = 0 to 27      2.20
+VSS    28      25.04 + 76.80 k, k = 0 to 27      2.20
+VDD    27      63.44 + 76.80 k, k = 0 to 26      2.20
 =====  ======  ================================  ===========
 
 Below the straps the block has horizontal Metal5 stripes and Metal1 rails. The SRAM supply pins (VDD!, VDDARRAY! and VSS!)

@@ -506,7 +506,9 @@ limits must hold.
 
 The straps are 2.2 um wide, VDD and VSS alternating every 38.4 um (76.8 um per net). Each strap drops a stack of vias to every
 Metal1 rail it crosses, which blocks the tracks of every lower layer, so the pitch is chosen to put one strap in the halo gap
-beside each macro column, where no rail runs, and none across a channel mouth.
+beside each macro column, and none across a channel mouth. The first strap inside each channel drops no stack onto the
+channel's rails, because every net of the channel still runs past it there. Those rails take their supply from the stacks of
+the same net 76.8 um to either side.
 
 9. Timing budgets
 =================
