@@ -166,8 +166,11 @@ ci:
 	$(MAKE) ci-flow check-floorplan check-floorplan-selftest
 	$(MAKE) early
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run that is kept.
+SIGNOFF_FLAGS ?=
+
 signoff-run: finish
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff: signoff-run own-checks
 
