@@ -48,7 +48,7 @@ $(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORC
 $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/route.sum:        flow/route.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/eco.sum:          flow/eco.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/eco.sum:          flow/eco.tcl flow/eco_antenna.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -100,6 +100,7 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOGS)/eco_antenna.log flow/eco_antenna.tcl
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl

@@ -252,14 +252,12 @@ proc route_in_detail {} {
 }
 
 route_in_detail
-repair_routed_antennas route_in_detail eco
 
-# ----------------------------------------------------------------------------
-# Filler and database
-# ----------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-save_stage eco
+# The antenna rounds run in a session of their own (eco_antenna.tcl). In this
+# one, the diode placement read a cell that the constant-net edits had
+# destroyed after the incremental route began, and the tool stopped with a
+# segmentation fault (run route-4).
+save_stage eco_routed
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
