@@ -21,7 +21,22 @@ proc route_in_detail {} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_routed_antennas route_in_detail eco
+# Diode placement stops with a segmentation fault on the ECO's database, in
+# this session too (run route-4), so the rounds here use jumpers only. Nets
+# that stay over the ratio are reported, and sign-off's antenna check judges
+# them.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+    repair_antennas -iterations 1 -ratio_margin 10 -jumper_only
+    route_in_detail
+    incr rounds
+}
+set left [check_antennas]
+if {$left > 0} {
+    puts "eco_antenna: $left nets over the antenna ratio after $rounds jumper rounds"
+} else {
+    puts "eco_antenna: clean after $rounds jumper rounds"
+}
 
 # ----------------------------------------------------------------------------
 # Filler and database
