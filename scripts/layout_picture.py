@@ -121,6 +121,8 @@ print(f"layout_picture: {'other':<14} {counts[None]:7d} cells")
 # core clock mux at its root. Each of their nets is drawn from its driver to
 # every load, upright first as the script lays its repeaters. The root, the
 # spine and the arms to the taps are drawn heavier than the branches below.
+# Only the heads of the regional trees are drawn, since their lower levels
+# and padding (thousands of buffers) would hide the regions.
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2.0 / micron, (box.yMin() + box.yMax()) / 2.0 / micron)
@@ -134,7 +136,9 @@ def pin_point(iterm):
 
 
 main_name = re.compile(r"^clk_core_([a-z]+)_[0-9]+(_buf)?$")
-trunk_buffers = [inst for inst in block.getInsts() if inst.getName().startswith("clk_core_")]
+head_name = re.compile(r"^clk_core_[a-z]+(_[a-z]+)*(_[0-9]+)?(_buf)?$")
+trunk_buffers = [inst for inst in block.getInsts()
+                 if inst.getName().startswith("clk_core_") and head_name.match(inst.getName())]
 if not trunk_buffers:
     sys.exit(f"layout_picture: {source} has no clk_core_* trunk buffers")
 main_buffers = [inst for inst in trunk_buffers if main_name.match(inst.getName())]
