@@ -43,7 +43,7 @@ $(STAMPS)/synth.sum:        design.json $(RTL_FILES) flow/synth.tcl $(COMMON) FO
 $(STAMPS)/floorplan.sum:    flow/floorplan.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/scan.sum:         flow/scan_replace.tcl $(LOADER) FORCE ; $(STAMP)
 $(STAMPS)/pdn.sum:          flow/pdn.tcl $(LOADER) FORCE ; $(STAMP)
-$(STAMPS)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)

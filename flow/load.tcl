@@ -68,15 +68,16 @@ proc set_kit_rc {} {
     }
 }
 
-# One extraction is written once for each corner with its capacitance unit
-# scaled, which is exactly what sign-off reads, and each corner is annotated
-# from its own file. Extraction rewrites the routed wires and drops the
-# router's patches, so the database must be written before this is called.
+# One extraction is written as the typical corner's file and again for each
+# timed corner with its capacitance unit scaled, which is exactly what
+# sign-off reads, and each timed corner is annotated from its own file.
+# Extraction rewrites the routed wires and drops the router's patches, so the
+# database must be written before this is called.
 proc extract_corners {spef_prefix} {
     global rcx_rules corners capacitance_scale
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rcx_rules
-    set nominal ${spef_prefix}_nominal.spef
+    set nominal ${spef_prefix}_typ.spef
     write_spef $nominal
 
     foreach corner $corners {
@@ -104,7 +105,6 @@ proc extract_corners {spef_prefix} {
         close $target
         read_spef -corner $corner ${spef_prefix}_$corner.spef
     }
-    file delete $nominal
 }
 
 # ----------------------------------------------------------------------------

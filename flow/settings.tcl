@@ -135,9 +135,9 @@ set strap_width       2.20
 # The straps' stacked vias to the Metal1 rails block every layer below, so a
 # strap at a channel mouth took the horizontal tracks that all of that
 # channel's nets need (run route-3: every global-route overflow lay in the
-# history mouths' column of gcells, which held a VDD strap). A pitch of 76.80 um puts
-# one strap in the halo gap beside each column, where no rail runs, at 601.04
-# and 1,330.64 um from the die's west edge.
+# history mouths' column of gcells, which held a VDD strap). A pitch of
+# 76.80 um puts one strap in the halo gap beside each column, at 601.04 and
+# 1,330.64 um from the die's west edge, clear of the mouths' gcells.
 set strap_pitch       76.80
 set strap_offset      20.24
 

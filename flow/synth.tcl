@@ -40,6 +40,12 @@ hierarchy -check -top $design_name
 # ----------------------------------------------------------------------------
 synth -top $design_name -run :fine
 synth -top $design_name -noabc -run fine:check
+
+# The mapper works on one unit at a time, so a constant that a unit receives
+# on a port is carried inside before mapping. One pass is made, which leaves
+# every register in place.
+opt_hier
+opt
 opt_clean -purge
 
 # ----------------------------------------------------------------------------
@@ -67,6 +73,7 @@ abc -liberty $cell_lib {*}$dont_use_args -constr $constraint_file -D $synth_peri
 setundef -zero
 splitnets
 opt_clean -purge
+design -save untied
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
 # ----------------------------------------------------------------------------
@@ -112,13 +119,59 @@ foreach {instance module} $unit_modules {
     puts $handle [format "%-28s %-22s %8d %12.0f" $instance $type $count $area]
 }
 close $handle
-design -load mapped
 
-# Ports stay vectors, so that every netlist binds to the RTL's testbench.
+# ----------------------------------------------------------------------------
+# Flatten, then tie
+# ----------------------------------------------------------------------------
+# A unit used more than once with different constants (the sine and cosine
+# tables) keeps inverters on its constant inputs. Tied, each drove a long
+# constant net (335 slew misses in route-2), so such inverters and buffers
+# are made constants before the ties go in.
+design -load untied
 flatten
 opt_clean -purge
+
+set constant_map $build_dir/constant_cells.v
+set handle [open $constant_map w]
+puts $handle {(* techmap_celltype = "sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16" *)
+module constant_inverter (input A, output Y);
+    parameter _TECHMAP_CONSTMSK_A_ = 1'b0;
+    parameter _TECHMAP_CONSTVAL_A_ = 1'b0;
+    wire _TECHMAP_FAIL_ = ~_TECHMAP_CONSTMSK_A_;
+    assign Y = ~_TECHMAP_CONSTVAL_A_;
+endmodule
+
+(* techmap_celltype = "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" *)
+module constant_buffer (input A, output X);
+    parameter _TECHMAP_CONSTMSK_A_ = 1'b0;
+    parameter _TECHMAP_CONSTVAL_A_ = 1'b0;
+    wire _TECHMAP_FAIL_ = ~_TECHMAP_CONSTMSK_A_;
+    assign X = _TECHMAP_CONSTVAL_A_;
+endmodule}
+close $handle
+
+# A chain of such cells is undone one level per pass.
+set constant_cells -1
+while {$constant_cells != 0} {
+    set before [tee -q -s result.string select -count t:sg13g2_inv_* t:sg13g2_buf_*]
+    techmap -map $constant_map
+    opt_clean -purge
+    set after [tee -q -s result.string select -count t:sg13g2_inv_* t:sg13g2_buf_*]
+    set constant_cells [expr {[regexp -inline {\d+} $before] - [regexp -inline {\d+} $after]}]
+    yosys log "$constant_cells inverters and buffers on constants removed"
+}
+
+# Ports stay vectors, so that every netlist binds to the RTL's testbench.
 splitnets
 opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# No inverter or buffer may be left on a tie
+set tie_ports  "[lindex $tie_high 1],[lindex $tie_low 1]"
+set tied_cells [list t:[lindex $tie_high 0] t:[lindex $tie_low 0] %u %x:+\[$tie_ports\] %co1 \
+    t:sg13g2_inv_* t:sg13g2_buf_* %u %i]
+tee -q -o $report_dir/synth_tied.txt select -count {*}$tied_cells
+select -assert-none {*}$tied_cells
 
 tee -q -o $report_dir/synth_check.txt check -assert -mapped
 tee -q -o $report_dir/synth_stat.txt stat -liberty $cell_lib
