@@ -446,9 +446,11 @@ N = 4                                         83,552    0.971 mm\ :sup:`2`   57,
 N = 2, added loop cycles as a write delay     65,746    0.786 mm\ :sup:`2`   40,023
 N = 2, added loop cycles inside the loop      64,566    0.810 mm\ :sup:`2`   39,246         5,903
 N = 2, rotation as a carry-save reduction     66,615    0.817 mm\ :sup:`2`   41,063         5,881
+Frozen RTL, constants removed in synthesis    65,403    0.811 mm\ :sup:`2`                  5,881
 ============================================  ========  ===================  =============  ======
 
-The last row is the RTL frozen at commit d9c6472 (run place-10). Its loop stages have at least 1.2 ns of slack at the slow
+The last two rows are the RTL frozen at commit d9c6472 (run place-10), before and after synthesis stopped leaving inverters
+and buffers on tie cells (commit f3d8cb8, after run route-4). Its loop stages have at least 1.2 ns of slack at the slow
 corner after placement (section 4). Sign-off accepts at most 96,000 synthesized cells, 1.5 times the 64,000 of the sign-off
 limits.
 
