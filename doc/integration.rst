@@ -14,7 +14,7 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The measured figures in this document come from run (run) at commit (run).
+The measured figures in this document come from run route-4 at commit 82aea03, which is not signed off (see the README).
 
 2. Pins
 =======
@@ -90,15 +90,18 @@ in each row is the latency that the top counts at the block's clock pin when it 
 =========  ==========  ======  ===================  ===================  ==========
 Clock      Mode        Corner  Earliest sink (ns)   Insertion (ns)       Skew (ns)
 =========  ==========  ======  ===================  ===================  ==========
-clk_core   func        slow    (run)                (run)                (run)
-clk_core   func        fast    (run)                (run)                (run)
-clk_cfg    func        slow    (run)                (run)                (run)
-clk_cfg    func        fast    (run)                (run)                (run)
-clk_fec    func        slow    (run)                (run)                (run)
-clk_fec    func        fast    (run)                (run)                (run)
-scan_clk   scan_shift  slow    (run)                (run)                (run)
-scan_clk   scan_shift  fast    (run)                (run)                (run)
+clk_core   func        slow    1.81                 2.89                 1.08
+clk_core   func        fast    0.77                 1.42                 0.64
+clk_cfg    func        slow    2.14                 2.15                 0.01
+clk_cfg    func        fast    0.93                 0.93                 0.01
+clk_fec    func        slow    1.72                 1.72                 0.01
+clk_fec    func        fast    0.71                 0.71                 0.00
+scan_clk   scan_shift  slow    2.13                 3.21                 1.08
+scan_clk   scan_shift  fast    0.89                 1.53                 0.64
 =========  ==========  ======  ===================  ===================  ==========
+
+The clk_core skew of 1.08 ns at the slow corner misses the 0.6 ns target, and scan_clk reaches its last sink at 3.21 ns
+through the scan clock mux. Both are open in run route-4 and listed in the README.
 
 4. Resets
 =========
@@ -205,11 +208,11 @@ straps that belongs to the chip's share. The shares are listed below.
 ======  ============  ====================  =====================================
 Rail    Total limit   Block share           Left for the chip grid to the straps
 ======  ============  ====================  =====================================
-VDD     2.0%          (run)                 (run)
-VSS     2.0%          (run)                 (run)
+VDD     2.0%          0.24%                 1.76%
+VSS     2.0%          0.14%                 1.86%
 ======  ============  ====================  =====================================
 
-The sustained workload draws (run) mW at the typical corner, or (run) mA at 1.20 V. DC electromigration is checked inside the
+The sustained workload draws 77.1 mW at the typical corner, or 64.2 mA at 1.20 V. DC electromigration is checked inside the
 block, and the worst segment carries (run) of its limit.
 
 7. Test
@@ -242,17 +245,17 @@ listed below.
 =====  ========  ==============
 Chain  Flops     Lockup latches
 =====  ========  ==============
-0      (run)     (run)
-1      (run)     (run)
-2      (run)     (run)
-3      (run)     (run)
-4      (run)     (run)
-5      (run)     (run)
-6      (run)     (run)
-7      (run)     (run)
+0      736       1
+1      736       1
+2      736       0
+3      736       1
+4      736       0
+5      736       0
+6      736       0
+7      729       3
 =====  ========  ==============
 
-A full load takes as many scan_clk cycles as the longest chain, (run) cycles or (run) us at 25 MHz.
+A full load takes as many scan_clk cycles as the longest chain, 736 cycles or 29.4 us at 25 MHz.
 
 7.3 Memory test pins
 --------------------

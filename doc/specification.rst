@@ -416,6 +416,24 @@ flop mean, and scan_clk has 0.42 ns and 0.33 ns of skew in scan_shift. Run route
 trees balanced only at their heads, and its routed leaves spread by about 0.5 ns in each region (1.01 ns of skew), so the
 routed trunk is judged again on extracted parasitics.
 
+The routed trunk of run route-4 (extracted parasitics as sign-off writes them, 5% derate, func) is compared with the plan
+below. Its trunk report (make own-checks) fails with 9 faults, and the miss is open.
+
+=====  ========  ========  ===============  ===============  ===============  ===============
+Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
+=====  ========  ========  ===============  ===============  ===============  ===============
+T_IN   0.94 ns   0.41 ns   2.02 to 2.23 ns  none             0.88 to 0.96 ns  none
+T_BUF  0.99 ns   0.43 ns   1.95 to 2.48 ns  1.81 to 1.82 ns  0.86 to 1.13 ns  0.77 to 0.78 ns
+T_TRL  0.77 ns   0.33 ns   2.06 to 2.38 ns  none             0.88 to 1.01 ns  none
+T_OUT  0.79 ns   0.34 ns   2.18 to 2.89 ns  2.09 to 2.18 ns  0.92 to 1.42 ns  0.87 to 0.92 ns
+=====  ========  ========  ===============  ===============  ===============  ===============
+
+Every gate stands within 7 um of its planned point and every sink within the 3.0 ns insertion budget (2.89 ns slow, 1.42 ns
+fast), and clk_cfg's leaves lie 0.12 ns (slow) and 0.04 ns (fast) from the clk_core flop mean. The taps come 0.07 to 0.16 ns
+early and the flop bands reach from 1.95 to 2.89 ns, so the clk_core skew is 1.08 ns at the slow corner and 0.64 ns at the
+fast. The routed clock wires are faster than the placement estimates on which the trees were padded, and the read registers
+under the history SRAM pins hang at the far end of leaf nets that run along the channels (T_OUT's late leaves).
+
 7.4 Modes
 ---------
 

@@ -30,6 +30,7 @@ place-9    5b47bef   placement       +0.03     0.00       -0.51      n/a        
 place-10   d9c6472   placement       +0.04     0.00       -0.51      n/a         n/a    n/a
 route-3    bfd5e10   global route    +0.10     0.00       +0.05      22          n/a    n/a
 eco-2      680087e*  sign-off slack  -0.49     -4.65      +0.06      n/a         0      n/a
+route-4    82aea03   sign-off        +0.31     0.00       -0.12      0           0      1.953
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -41,7 +42,8 @@ synthesis, runs/place-3_cts-2.rst for the channel placement and the planned trun
 and the repair slew limit, runs/route-1.rst for the first global routes of the planned trunk, runs/route-2.rst for the first routed block and its
 sign-off runs, runs/eco-1.rst for the first ECO on it, runs/place-9_10.rst for the first placements with two ACS units, runs/route-3.rst for the strap that blocked the history
 mouths, runs/correlation-1.rst for the flow's timing against sign-off's, and runs/eco-2.rst for the incremental ECO, which ran
-on route-2's database (four ACS units) with sign-off's slack check only.
+on route-2's database (four ACS units) with sign-off's slack check only, and runs/route-4.rst for the first full-size block
+with two ACS units taken to sign-off. Its hold figure is the scan_shift miss; hold in func is +0.06 ns.
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of
