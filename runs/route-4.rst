@@ -61,6 +61,9 @@ electrical failed and antenna was open::
     fail port_skew/func/slow_1p08V_125C/clk_core: 0.55588 ns (at most 0.5)
     fail slew/func/typ_1p20V_25C: 282.38 ps (at most 150), u_history.banks[2].u_sram.rdata[38]_reg/CLK; 12 of 5887 pins over
 
+The same database under ``signoff run --release`` ended SIGNOFF FAIL with 25 checks passing and antenna, slack, clocks and
+electrical failed.
+
 The project's trunk report failed on the routed trunk (specification section 7.3): clk_core skew 1.08 ns at slow and 0.64 ns
 at fast, against 0.6 ns.
 

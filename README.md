@@ -81,6 +81,12 @@ section 7.3, the idle-power ratio, the IR and current-density check and the TopM
 negative test under `make checks-selftest`), and the floorplan check in CI. The hand-off views are checked by reading each
 back (`make check-views`, negative test `make check-views-selftest`).
 
+## Release
+
+There is no release yet. `signoff run signoff/natoma_bdm.toml --release` was run on route-4's database and ended SIGNOFF FAIL
+(25 checks passed; antenna, slack, clocks and electrical failed, since the release bars count open rows as failures). Release
+1.0 waits for a database that passes those bars.
+
 ## Known weaknesses
 
 Open from route-4, each also in `signoff/pending`:
