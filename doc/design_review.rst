@@ -27,8 +27,10 @@ DR-4   high      A reset of one side alone broke the output framing or       Bot
 DR-5   high      60 um channels and columns narrower than the macros         70 um channel per macro, column sizes from the LEF          placement and global route overflow, CI
                  overflowed                                                                                                              floorplan check
 DR-6   high      SRAM read 5.6 ns with derate, hold 0.84 to 0.96 ns          A_DOUT registered in the channel, macros clocked 0.3 ns     setup and hold on SRAM pins after routing:
-                                                                             early                                                       run route-2 misses the read registers by
-                                                                                                                                         0.64 ns, pending
+                                                                             early                                                       run route-2 missed the read registers by
+                                                                                                                                         0.64 ns; route-4, with each register under
+                                                                                                                                         its pin, meets setup (+0.31 ns) and func
+                                                                                                                                         hold (+0.06 ns)
 DR-7   medium    Registers clocked at the taps gave 0.9 ns of skew           Ungated branches balanced to the leaf latency               trunk report of route-2: ungated leaves 2.03
                                                                                                                                          to 2.61 ns, gated 1.81 to 2.62 ns (slow);
                                                                                                                                          skew 1.01 ns, pending
@@ -105,7 +107,7 @@ R3-7   low       Section 5.3 and the scheduler model gave the tracer about   Mod
                  to the next with 1-symbol bursts, so 1 cycle of the                                                                     decoder edge on a clk_core edge), trace starts
                  16-cycle slot cadence is left, not 3                                                                                    15 cycles apart with 1-symbol bursts
 R3-8   low       The README still described four ACS units (33.0 Msymbol/s   README targets and freeze section from the N = 2 runs       README figures against the bench and the
-                 goal, 83,542 cells, the 2,247.84 x 1,685.88 um outline)                                                                 sign-off record
+                 goal, 83,542 cells, the 2,247.84 x 1,685.88 um outline)                                                                 sign-off record of route-4
 R3-9   low       The requirements bound the loop at five cycles through the  Section 4 states that the five-cycle bound is the           bench bit-exact against the model on every
                  burst interleave; at N = 2 it takes eight, and section 4    interleave rule G <= L <= G + 1 with four units, and nine   case (a stale state read changes the
                  did not say that five is the four-unit case                 cycles with two                                             survivors)
