@@ -48,7 +48,7 @@ $(STAMPS)/place.sum:        flow/place.tcl flow/repair.tcl $(LOADER) $(SDC) FORC
 $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/route.sum:        flow/route.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/eco.sum:          flow/eco.tcl flow/eco_antenna.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/eco.sum:          flow/eco.tcl flow/clock_eco.tcl flow/eco_antenna.tcl flow/repair.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -98,9 +98,16 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sum
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
+# Two passes, one a mode (see flow/eco.tcl), then the antenna rounds. Diode
+# placement stopped OpenROAD with a segmentation fault on run route-4's ECO
+# database; should it stop again, the rounds are run with jumpers only, and
+# the log of the stopped session stays beside the other.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-	$(OPENROAD) -log $(LOGS)/eco_antenna.log flow/eco_antenna.tcl
+	ECO_PASS=func $(OPENROAD) -log $(LOGS)/eco_func.log flow/eco.tcl
+	ECO_PASS=scan_shift $(OPENROAD) -log $(LOGS)/eco_scan_shift.log flow/eco.tcl
+	$(OPENROAD) -log $(LOGS)/eco_antenna.log flow/eco_antenna.tcl || \
+	    { echo "eco_antenna: diode rounds stopped, jumper rounds follow"; \
+	      ANTENNA_JUMPERS_ONLY=1 $(OPENROAD) -log $(LOGS)/eco_antenna_jumpers.log flow/eco_antenna.tcl; }
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl

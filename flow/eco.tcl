@@ -10,10 +10,45 @@ source flow/repair.tcl
 set eco_threads 8
 set_thread_count $eco_threads
 
-load_stage route
+# The ECO runs in two passes, each a session of its own, because a second
+# constraint file would add to the first rather than replace it. The
+# functional pass balances the clock trees and repairs design rules, setup
+# and hold in the flow's constraints. The scan_shift pass then repairs hold in
+# scan shift on the first pass's routed and extracted block: route-4 missed
+# one shift hold pin (rst_fec_n to its synchronizer) that only that mode
+# times.
+set eco_pass func
+if {[info exists ::env(ECO_PASS)]} {
+    set eco_pass $::env(ECO_PASS)
+}
+switch -- $eco_pass {
+    func {
+        set eco_input  route
+        set eco_output eco_func
+        set eco_sdc    $sdc_func
+    }
+    scan_shift {
+        set eco_input  eco_func
+        set eco_output eco
+        set eco_sdc    $sdc_scan_shift
+    }
+    default {
+        error "eco: unknown pass '$eco_pass'"
+    }
+}
+puts "eco: pass $eco_pass, $eco_input to ${eco_output}_routed"
+
+if {$eco_input eq "route"} {
+    read_db $build_dir/route.odb
+} else {
+    read_db $build_dir/${eco_input}_routed.odb
+}
+set_kit_rc
 set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+read_sdc $eco_sdc
+if {$eco_pass eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
 set_dont_use $place_dont_use
 limit_slew
 
@@ -37,10 +72,11 @@ puts "eco: $renamed instances renamed apart from their nets"
 # ----------------------------------------------------------------------------
 # Routed parasitics
 # ----------------------------------------------------------------------------
-# The route stage extracted each corner after it wrote its database, because
+# The stage before extracted each corner after it wrote its database, because
 # extraction rewrites the wires that this stage keeps.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/route_$corner.spef
+    set clock_spef($corner) $build_dir/${eco_input}_$corner.spef
+    read_spef -corner $corner $clock_spef($corner)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -169,20 +205,17 @@ global_connect
 # the edits above, which the repair refuses to start from otherwise (EST-0104).
 # The extraction still names the constant nets and their cells, so its
 # warnings about nets and cells that are gone are held back while it is read.
-estimate_parasitics -placement
-suppress_message STA 1648
-suppress_message STA 1650
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route_$corner.spef
-}
-unsuppress_message STA 1648
-unsuppress_message STA 1650
+source flow/clock_eco.tcl
+clock_parasitics
 
 # Buffers are never removed here. A removal merges two nets, and the
 # incremental router cannot join a net that the repair created and that has
 # no guides yet (GRT-0703 on run eco-1).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffer_removal
+if {$eco_pass eq "func"} {
+    clock_balance
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
@@ -257,12 +290,12 @@ route_in_detail
 # one, the diode placement read a cell that the constant-net edits had
 # destroyed after the incremental route began, and the tool stopped with a
 # segmentation fault (run route-4).
-save_stage eco_routed
+save_stage ${eco_output}_routed
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-extract_corners $build_dir/eco
+extract_corners $build_dir/$eco_output
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -21,21 +21,29 @@ proc route_in_detail {} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Diode placement stops with a segmentation fault on the ECO's database, in
-# this session too (run route-4), so the rounds here use jumpers only. Nets
-# that stay over the ratio are reported, and sign-off's antenna check judges
-# them.
+# Diodes go in and the router completes the nets around them, as in the
+# route stage. On run route-4's ECO database, diode placement stopped the tool
+# with a segmentation fault in this session and in the ECO's; that database
+# had lost cells to the constant-net edits, which synthesis no longer leaves.
+# With ANTENNA_JUMPERS_ONLY set (the Makefile's fallback after such a stop)
+# the rounds use jumpers only. Nets that stay over the ratio are reported,
+# and sign-off's antenna check judges them.
+set jumpers_only [expr {[info exists ::env(ANTENNA_JUMPERS_ONLY)] && $::env(ANTENNA_JUMPERS_ONLY) eq "1"}]
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-    repair_antennas -iterations 1 -ratio_margin 10 -jumper_only
+while {[check_antennas] > 0 && $rounds < 3} {
+    if {$jumpers_only} {
+        repair_antennas -iterations 1 -ratio_margin 10 -jumper_only
+    } else {
+        repair_antennas -iterations 1 -ratio_margin 10
+    }
     route_in_detail
     incr rounds
 }
 set left [check_antennas]
 if {$left > 0} {
-    puts "eco_antenna: $left nets over the antenna ratio after $rounds jumper rounds"
+    puts "eco_antenna: $left nets over the antenna ratio after $rounds rounds (jumpers only: $jumpers_only)"
 } else {
-    puts "eco_antenna: clean after $rounds jumper rounds"
+    puts "eco_antenna: clean after $rounds rounds (jumpers only: $jumpers_only)"
 }
 
 # ----------------------------------------------------------------------------
