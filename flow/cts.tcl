@@ -252,6 +252,148 @@ proc grow_tree {name items levels {point ""} {fanout ""}} {
     return [list {*}$point [$inst findITerm A]]
 }
 
+# ----------------------------------------------------------------------------
+# Channel-aware trees
+# ----------------------------------------------------------------------------
+# A channel under an SRAM opens only at its mouth, on the side that faces the
+# logic. A cluster that takes sinks from two channels, or from a channel and
+# the open core, is routed out of one and into the other: on run route-4 such
+# clock nets in the history column carried two to four times the wire
+# capacitance of their placement estimate, and the read registers there came
+# 0.3 to 0.5 ns late (run eco-3). These trees are built from the leaves up.
+# Each level groups the nodes of one zone (a channel, or the open core) by
+# bisection, at most the fanout limit to a group. A channel whose nodes fit
+# one group joins the open core at the next level, where it is clustered at
+# its mouth, so that the buffers above it stand in front of the mouths.
+set zone_boxes {}
+set core_centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box    [$inst getBBox]
+    set left   [expr {[$box xMin] / double($dbu)}]
+    set right  [expr {[$box xMax] / double($dbu)}]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set mouth  [expr {($left + $right) / 2.0 > $core_centre_x ? $left - $macro_halo : $right + $macro_halo}]
+    lappend zone_boxes [list [$inst getName] $left [expr {$bottom - $channel_width}] $right $bottom $mouth]
+}
+
+# Zone of a point: the macro whose channel holds it, or "" for the open core.
+proc zone_of {x y} {
+    global zone_boxes
+    foreach zone $zone_boxes {
+        lassign $zone name left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc zone_mouth {name} {
+    global zone_boxes
+    foreach zone $zone_boxes {
+        lassign $zone zone_name left bottom right top mouth
+        if {$zone_name eq $name} {
+            return [list $mouth [expr {($bottom + $top) / 2.0}]]
+        }
+    }
+    error "cts: no zone $name"
+}
+
+# Items are {x y iterm}. Nodes are {x y iterm zone real_x real_y}, where x and
+# y are the point used for clustering. The top buffer takes the given point
+# and the name of the tree. Returns {x y input} of the top buffer.
+proc grow_zoned_tree {name items levels {point ""}} {
+    global tree_fanout upper_buffer lower_buffer
+    set nodes {}
+    foreach item $items {
+        lassign $item x y iterm
+        lappend nodes [list $x $y $iterm [zone_of $x $y] $x $y]
+    }
+    for {set level 1} {$level <= $levels} {incr level} {
+        set master [expr {$level == 1 ? $lower_buffer : $upper_buffer}]
+        set groups {}
+        if {$level == $levels} {
+            if {[llength $nodes] > $tree_fanout} {
+                error "cts: $name would drive [llength $nodes] nodes at its top"
+            }
+            set groups [list [list "" $nodes]]
+        } else {
+            set by_zone [dict create]
+            foreach node $nodes {
+                dict lappend by_zone [lindex $node 3] $node
+            }
+            dict for {zone members} $by_zone {
+                set parts [expr {int(ceil([llength $members] / double($tree_fanout)))}]
+                set next_zone [expr {$parts == 1 ? "" : $zone}]
+                foreach part [bisect $members $parts] {
+                    lappend groups [list $next_zone $part]
+                }
+            }
+        }
+        set next {}
+        set index 0
+        foreach group $groups {
+            lassign $group zone members
+            set own_zone [lindex $members 0 3]
+            if {$level == $levels} {
+                set buffer_name $name
+                set at [expr {$point eq "" ? [free_point [centroid $members]] : $point}]
+            } else {
+                set buffer_name ${name}_l${level}_$index
+                set at [free_point [centroid $members]]
+            }
+            set net  [new_net $buffer_name]
+            set inst [new_buffer $buffer_name $master $at NULL $net]
+            set child 0
+            foreach member $members {
+                set target [lrange $member 4 5]
+                set branch [feed ${buffer_name}_$child $net $at $target]
+                move_loads [list [lindex $member 2]] $branch
+                incr child
+            }
+            # A node that stays in its channel is clustered where it stands;
+            # one that leaves it, at the channel's mouth.
+            if {$zone ne ""} {
+                lappend next [list {*}$at [$inst findITerm A] $zone {*}$at]
+            } elseif {$own_zone ne "" && [zone_of {*}$at] ne ""} {
+                lappend next [list {*}[zone_mouth $own_zone] [$inst findITerm A] "" {*}$at]
+            } else {
+                lappend next [list {*}$at [$inst findITerm A] "" {*}$at]
+            }
+            incr index
+        }
+        set nodes $next
+    }
+    lassign [lindex $nodes 0] x y input
+    return [list $x $y $input]
+}
+
+# Buffer levels that a channel-aware tree needs: levels are added until the
+# nodes left fit under one top buffer.
+proc zoned_levels {items} {
+    global tree_fanout
+    set zones [lmap item $items {zone_of [lindex $item 0] [lindex $item 1]}]
+    set levels 1
+    while {[llength $zones] > $tree_fanout} {
+        set counts [dict create]
+        foreach zone $zones {
+            dict incr counts $zone
+        }
+        set zones {}
+        dict for {zone count} $counts {
+            set parts [expr {int(ceil($count / double($tree_fanout)))}]
+            for {set part 0} {$part < $parts} {incr part} {
+                lappend zones [expr {$parts == 1 ? "" : $zone}]
+            }
+        }
+        incr levels
+    }
+    return $levels
+}
+
 proc sink_items {iterms} {
     return [lmap iterm $iterms {list {*}[point_of [$iterm getInst]] $iterm}]
 }
@@ -326,8 +468,8 @@ foreach iterm [loads_of $core_net] {
 # region's, so that the branches match in depth and differ only in wire.
 set levels 1
 dict for {region info} $regions {
-    set levels [expr {max($levels, [levels_for [llength [dict get $info flops]]], \
-                                   [levels_for [llength [dict get $free_sinks $region]]])}]
+    set levels [expr {max($levels, [zoned_levels [sink_items [dict get $info flops]]], \
+                                   [zoned_levels [sink_items [dict get $free_sinks $region]]])}]
 }
 
 dict for {region info} $regions {
@@ -373,7 +515,7 @@ dict for {region info} $regions {
     move_loads [list [$gate findITerm CLK]] $tap_net
 
     if {[llength [dict get $free_sinks $region]] > 0} {
-        set top [grow_tree clk_core_${region}_free [sink_items [dict get $free_sinks $region]] $levels $tap]
+        set top [grow_zoned_tree clk_core_${region}_free [sink_items [dict get $free_sinks $region]] $levels $tap]
         move_loads [list [lindex $top 2]] $tap_net
         dict set roots "$region free" [list [[lindex $top 2] getInst] $flop_latency]
     }
@@ -381,7 +523,7 @@ dict for {region info} $regions {
     set old_net [output_net $gate GCLK]
     set gated_net [new_net clk_core_${region}_gclk]
     move_loads [list [$gate findITerm GCLK]] $gated_net
-    set top [grow_tree clk_core_${region}_gated [sink_items [dict get $info flops]] $levels $tap]
+    set top [grow_zoned_tree clk_core_${region}_gated [sink_items [dict get $info flops]] $levels $tap]
     move_loads [list [lindex $top 2]] $gated_net
     dict set roots "$region gated" [list [[lindex $top 2] getInst] $flop_latency]
 
