@@ -291,6 +291,24 @@ proc zone_of {x y} {
     return ""
 }
 
+# A point for a buffer of the open core that falls in a channel (a centroid
+# over a column, moved off the macro) goes to the channel's mouth instead.
+proc open_point {point} {
+    global zone_boxes
+    lassign $point x y
+    set zone [zone_of $x $y]
+    if {$zone eq ""} {
+        return $point
+    }
+    foreach box $zone_boxes {
+        lassign $box name left bottom right top mouth
+        if {$name eq $zone} {
+            set x [expr {$mouth < $left ? $mouth - 4.0 : $mouth + 4.0}]
+        }
+    }
+    return [free_point [list $x $y]]
+}
+
 proc zone_mouth {name} {
     global zone_boxes
     foreach zone $zone_boxes {
@@ -344,6 +362,9 @@ proc grow_zoned_tree {name items levels {point ""}} {
             } else {
                 set buffer_name ${name}_l${level}_$index
                 set at [free_point [centroid $members]]
+                if {$own_zone eq ""} {
+                    set at [open_point $at]
+                }
             }
             set net  [new_net $buffer_name]
             set inst [new_buffer $buffer_name $master $at NULL $net]
