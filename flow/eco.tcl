@@ -195,6 +195,103 @@ foreach inst [$block getInsts] {
     incr constant_cells
 }
 puts "eco: $constant_cells constant inverters and buffers replaced by $new_ties tie cells"
+
+# Gates whose every input comes from tie cells, directly or through other such
+# gates, drive constants too (run route-5: a nor, a nand and an xor on ties
+# drove 36 sine-table pins at 3.1 ns of slew, which repair leaves alone as a
+# constant). The value of each such gate is the timer's constant from its
+# ties; a cone that reaches a port or a register is never taken, so that no
+# case analysis of the constraints decides a value. Every load outside the
+# cone gets a tie cell of the net's value beside it. The cone itself stays in
+# place without loads, since cells destroyed on a routed block were followed
+# by a crash in the antenna repair (run route-4).
+set cone_of [dict create]
+proc cone_value {inst} {
+    global cone_of tie_low tie_high
+    if {[dict exists $cone_of $inst]} {
+        return [dict get $cone_of $inst]
+    }
+    dict set cone_of $inst ""
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set value  ""
+    if {$name eq [lindex $tie_low 0]} {
+        set value 0
+    } elseif {$name eq [lindex $tie_high 0]} {
+        set value 1
+    } elseif {![$master isBlock] && ![$master isSequential]} {
+        set outputs {}
+        set constant 1
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$term isOutputSignal]} {
+                lappend outputs $term
+                continue
+            }
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set net [$term getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                set constant 0
+                break
+            }
+            set source ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set source [$other getInst]
+                }
+            }
+            if {$source eq "" || [cone_value $source] eq ""} {
+                set constant 0
+                break
+            }
+        }
+        if {$constant && [llength $outputs] == 1} {
+            set logic [sta::pin_sim_logic_value [sta::find_pin [[lindex $outputs 0] getName]]]
+            if {$logic in {0 1}} {
+                set value $logic
+            }
+        }
+    }
+    dict set cone_of $inst $value
+    return $value
+}
+
+set cone_cells 0
+set cone_ties 0
+foreach inst [$block getInsts] {
+    set value [cone_value $inst]
+    if {$value eq "" || [[$inst getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+        continue
+    }
+    incr cone_cells
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            set other [$load getInst]
+            if {![$load isInputSignal] || [cone_value $other] ne ""
+                    || [string match sg13g2_antenna* [[$other getMaster] getName]]} {
+                continue
+            }
+            lassign $tie_of($value) tie_master tie_pin
+            set tie [odb::dbInst_create $block $tie_master "constant_tie_$new_ties"]
+            $tie setLocation {*}[$other getLocation]
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "constant_net_$new_ties"]
+            $load disconnect
+            $load connect $net
+            [$tie findITerm $tie_pin] connect $net
+            incr new_ties
+            incr cone_ties
+        }
+    }
+}
+puts "eco: $cone_cells gates on tie cells found, $cone_ties of their loads given tie cells"
 global_connect
 
 # ----------------------------------------------------------------------------
