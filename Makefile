@@ -180,7 +180,13 @@ SIGNOFF_FLAGS ?=
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: signoff-run own-checks
+# The own checks and view checks run whatever the verdict, and the target
+# fails if the verdict or any of them did.
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # The README's picture: placed cells coloured by region, with the clk_core
 # trunk drawn over them.

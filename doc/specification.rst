@@ -351,8 +351,11 @@ clk_core runs from its entry at the middle of the south edge through the scan mu
 lowest tap, and from there over one arm to each of the four region taps. Each tap drives one bdm_clock_gate (sg13g2_slgcp_1
 with its test enable on scan_en) with a local tree below it, and an ungated tree for the always-on registers of that area.
 Every local tree has four buffer levels of fanout 8 at most, each buffer at the centre of its loads, and a branch longer than
-650 um gets repeaters. Short branches are then padded with buffers up to the leaf latency, so that gated, ungated and SRAM
-branches end together. The SRAM clock pins hang on the gated branch of their region, each behind a buffer at the mouth of its
+650 um gets repeaters. The trees are built from the leaves up, and no cluster takes sinks from two SRAM channels or from a
+channel and the open core, since a channel opens only at its mouth: a channel's nodes join the open core, clustered at its
+mouth, once they fit under one buffer. Short branches are then padded with buffers up to the leaf latency, so that gated,
+ungated and SRAM branches end together. After routing, the ECO stage measures every branch on the extracted wires and pads the
+early ones again towards the same targets. The SRAM clock pins hang on the gated branch of their region, each behind a buffer at the mouth of its
 channel, about 0.3 ns ahead of the flops.
 
 The taps are listed below, at the slow corner. Coordinates are in core microns of the outline in section 8.1.
