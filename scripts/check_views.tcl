@@ -420,7 +420,9 @@ proc check_spef {} {
         read_spef -corner fast [need $view_dir/final_fast.spef]
     }
 
-    # Only an input port that drives nothing may go without parasitics.
+    # Only a driver that drives nothing may go without parasitics: an input
+    # port with no loads, or a gate whose loads took tie cells in the ECO.
+    # Sign-off, too, asks for every loaded net.
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
     set report [utl::redirectStringEnd]
@@ -434,7 +436,22 @@ proc check_spef {} {
         }
         set port [get_ports -quiet $driver]
         set net  [get_nets -quiet $driver]
+        set pin  [get_pins -quiet $driver]
+        set loaded 0
+        if {$pin ne ""} {
+            set pin_net [get_nets -quiet -of_objects $pin]
+            if {$pin_net ne ""} {
+                foreach load [get_pins -quiet -of_objects $pin_net] {
+                    if {[get_property $load direction] eq "input"} {
+                        incr loaded
+                    }
+                }
+                incr loaded [llength [get_ports -quiet -of_objects $pin_net]]
+            }
+        }
         if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+            incr idle
+        } elseif {$pin ne "" && $loaded == 0} {
             incr idle
         } else {
             fault "driver $driver has no parasitics"
@@ -471,7 +488,7 @@ proc check_spef {} {
     if {$total_slow <= $total_fast} {
         fault "total wire capacitance at slow is not above that at fast"
     }
-    return [format "%d nets, wire capacitance %.1f pF at slow and %.1f pF at fast, %d unused inputs without wire" \
+    return [format "%d nets, wire capacitance %.1f pF at slow and %.1f pF at fast, %d drivers without loads or wire" \
         $nets [expr {$total_slow * 1e12}] [expr {$total_fast * 1e12}] $idle]
 }
 
