@@ -98,14 +98,13 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sum
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# Three passes, one a mode (see flow/eco.tcl), then the antenna rounds. Diode
+# Two passes, one a mode (see flow/eco.tcl), then the antenna rounds. Diode
 # placement stopped OpenROAD with a segmentation fault on run route-4's ECO
 # database; should it stop again, the rounds are run with jumpers only, and
 # the log of the stopped session stays beside the other.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 	ECO_PASS=func $(OPENROAD) -log $(LOGS)/eco_func.log flow/eco.tcl
 	ECO_PASS=scan_shift $(OPENROAD) -log $(LOGS)/eco_scan_shift.log flow/eco.tcl
-	ECO_PASS=setup $(OPENROAD) -log $(LOGS)/eco_setup.log flow/eco.tcl
 	$(OPENROAD) -log $(LOGS)/eco_antenna.log flow/eco_antenna.tcl || \
 	    { echo "eco_antenna: diode rounds stopped, jumper rounds follow"; \
 	      ANTENNA_JUMPERS_ONLY=1 $(OPENROAD) -log $(LOGS)/eco_antenna_jumpers.log flow/eco_antenna.tcl; }
