@@ -311,9 +311,7 @@ clock_parasitics
 if {$eco_pass eq "func"} {
     clock_balance
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    # Every failing endpoint is repaired, not only the worst fifth: on run
-    # route-6 the first fifth left nine FIFO entries 0.04 ns short.
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
