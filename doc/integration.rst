@@ -14,7 +14,8 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The measured figures in this document come from run route-4 at commit 82aea03, which is not signed off (see the README).
+The measured figures in this document come from run route-6, which is signed off (SIGNOFF PASS, sign-off run at commit
+39a41b3; see the README).
 
 2. Pins
 =======
@@ -90,18 +91,19 @@ in each row is the latency that the top counts at the block's clock pin when it 
 =========  ==========  ======  ===================  ===================  ==========
 Clock      Mode        Corner  Earliest sink (ns)   Insertion (ns)       Skew (ns)
 =========  ==========  ======  ===================  ===================  ==========
-clk_core   func        slow    1.81                 2.89                 1.08
-clk_core   func        fast    0.77                 1.42                 0.64
-clk_cfg    func        slow    2.14                 2.15                 0.01
-clk_cfg    func        fast    0.93                 0.93                 0.01
-clk_fec    func        slow    1.72                 1.72                 0.01
-clk_fec    func        fast    0.71                 0.71                 0.00
-scan_clk   scan_shift  slow    2.13                 3.21                 1.08
-scan_clk   scan_shift  fast    0.89                 1.53                 0.64
+clk_core   func        slow    2.03                 2.59                 0.56
+clk_core   func        fast    0.87                 1.16                 0.29
+clk_cfg    func        slow    2.35                 2.36                 0.01
+clk_cfg    func        fast    1.00                 1.01                 0.01
+clk_fec    func        slow    1.73                 1.74                 0.01
+clk_fec    func        fast    0.71                 0.72                 0.01
+scan_clk   scan_shift  slow    2.32                 2.88                 0.56
+scan_clk   scan_shift  fast    0.98                 1.27                 0.29
 =========  ==========  ======  ===================  ===================  ==========
 
-The clk_core skew of 1.08 ns at the slow corner misses the 0.6 ns target, and scan_clk reaches its last sink at 3.21 ns
-through the scan clock mux. Both are open in run route-4 and listed in the README.
+Every clock meets the 3.0 ns insertion and 0.6 ns skew targets at both corners, except that scan_clk, which reaches the
+trees through the scan clock mux, has 2.88 ns of insertion in scan_shift, within the same 3.0 ns. The clk_core flops of the
+history column reach 2.59 ns, 0.04 ns past the planned band of specification section 7.3, which is open in the README.
 
 4. Resets
 =========
@@ -208,12 +210,12 @@ straps that belongs to the chip's share. The shares are listed below.
 ======  ============  ====================  =====================================
 Rail    Total limit   Block share           Left for the chip grid to the straps
 ======  ============  ====================  =====================================
-VDD     2.0%          0.24%                 1.76%
-VSS     2.0%          0.14%                 1.86%
+VDD     2.0%          0.14%                 1.86%
+VSS     2.0%          0.23%                 1.77%
 ======  ============  ====================  =====================================
 
-The sustained workload draws 77.1 mW at the typical corner, or 64.2 mA at 1.20 V. DC electromigration is checked inside the
-block, and the worst segment carries 30% of its limit.
+The sustained workload draws 74.1 mW at the typical corner, or 61.8 mA at 1.20 V. DC electromigration is checked inside the
+block, and the worst segment carries 26% of its limit.
 
 7. Test
 =======
@@ -286,9 +288,9 @@ counted in either figure. The measured powers are listed below.
 ==========================  ===============
 Figure                      Value
 ==========================  ===============
-Sustained workload          77.80 mW
-No burst pending            6.89 mW
-Idle ratio                  8.86%
+Sustained workload          74.78 mW
+No burst pending            5.51 mW
+Idle ratio                  7.37%
 Pins annotated              100%
 ==========================  ===============
 

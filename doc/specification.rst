@@ -437,6 +437,32 @@ early and the flop bands reach from 1.95 to 2.89 ns, so the clk_core skew is 1.0
 fast. The routed clock wires are faster than the placement estimates on which the trees were padded, and the read registers
 under the history SRAM pins hang at the far end of leaf nets that run along the channels (T_OUT's late leaves).
 
+Run route-6, the run that is signed off (commit 39a41b3; trunk report of ``make own-checks`` on sign-off's extraction, 5%
+derate), built the trees with channel-aware clusters and balanced them again in the ECO on the extracted wires:
+
+=====  ========  ========  ===============  ===============  ===============  ===============
+Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
+=====  ========  ========  ===============  ===============  ===============  ===============
+T_IN   1.06 ns   0.45 ns   2.32 to 2.46 ns  none             0.99 to 1.05 ns  none
+T_BUF  1.15 ns   0.50 ns   2.33 to 2.51 ns  2.03 to 2.12 ns  1.00 to 1.07 ns  0.87 to 0.91 ns
+T_TRL  0.79 ns   0.34 ns   2.30 to 2.55 ns  none             0.95 to 1.09 ns  none
+T_OUT  0.80 ns   0.34 ns   2.33 to 2.59 ns  2.10 to 2.14 ns  0.98 to 1.16 ns  0.88 to 0.94 ns
+=====  ========  ========  ===============  ===============  ===============  ===============
+
+=========================================  ===============  ===============  ===============
+Figure                                     Slow corner      Fast corner      Limit
+=========================================  ===============  ===============  ===============
+clk_core skew, flops and SRAM clock pins   0.557 ns         0.292 ns         0.6 ns
+clk_core insertion                         2.588 ns         1.160 ns         3.0 ns
+clk_cfg leaves against the clk_core mean   0.061 ns         0.022 ns         0.3 ns
+scan_clk skew in scan_shift                0.558 ns         0.292 ns         0.6 ns
+=========================================  ===============  ===============  ===============
+
+Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, and every figure above
+within its limit. One fault is left: T_OUT's flop leaves reach 2.588 ns against the band's 2.55 ns. Those leaves are read and
+write registers of the history column, whose leaf drivers the ECO upsized for clock-pin slew (146.6 ps at typical against
+150 ps), which loads the nets above them. The miss is listed as open.
+
 7.4 Modes
 ---------
 

@@ -33,6 +33,7 @@ eco-2      680087e*  sign-off slack  -0.49     -4.65      +0.06      n/a        
 route-4    82aea03   sign-off        +0.31     0.00       -0.12      0           0      1.953
 eco-3      6735bbc*  ECO, antenna    +0.20     0.00       +0.06      n/a         0      n/a
 route-5    3a01801   sign-off        +0.10     0.00       +0.02      0           0      1.959
+route-6    39a41b3   SIGNOFF PASS    +0.168    0.00       +0.052     0           0      1.950
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -48,7 +49,9 @@ on route-2's database (four ACS units) with sign-off's slack check only, and run
 with two ACS units taken to sign-off. Its hold figure is the scan_shift miss; hold in func is +0.06 ns. runs/eco-3.rst
 records the two-pass ECO with clock balance on route-4's routed database, run in a scratch copy with the scripts of the
 commit after 6735bbc; its figures are the flow's, on its own extraction. runs/route-5.rst records the first whole run with
-the constant cleanup and the two-pass ECO (routed at 6735bbc, ECO onwards at 3a01801).
+the constant cleanup and the two-pass ECO (routed at 6735bbc, ECO onwards at 3a01801). runs/route-6.rst records the run that
+is signed off: the channel-aware clock trees from route-5's placement, with the commit of each stage; its row gives the
+commit of its sign-off run.
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of

@@ -8,73 +8,74 @@ Survivor history goes to six 256x64 SRAMs. The output stage traces the winning p
 and sends soft I/Q with hard decisions through an asynchronous FIFO to the decoder. An AXI4-Lite register file holds the loop
 gain and step cost and reads the counters.
 
-The block is **not signed off**. Run `route-4` took the full-size block (66,605 synthesized cells, ten SRAMs) from
-synthesis through the planned clock trunk, routing, an ECO and GDS, and the whole `signoff` run on it ended SIGNOFF FAIL with
-24 checks passing, among them drc, lvs, ir, power, equiv, gatesim, crossings and the constraint checks. Setup is met at the
-slow corner with 0.31 ns to spare. What fails (one scan-shift hold path, one constant net's slew, clock-pin slew and port skew
-on the history read registers, 11 antenna nets after the ECO, and the trunk against its plan) is listed with figure and cause
-in `signoff/pending` and below.
+The block is **signed off**: run `route-6` took the full-size block (65,393 synthesized cells, ten SRAMs) from synthesis
+through the planned clock trunk with channel-aware trees, routing, a two-pass ECO and GDS, and `signoff run --record` on it
+ended **SIGNOFF PASS** with 28 checks passing, among them slack, clocks, electrical, antenna, drc, lvs, ir, power, equiv,
+gatesim and crossings, in both modes at every corner. Setup has 0.168 ns to spare at the slow corner and hold 0.052 ns at the
+fast. One of the project's own checks is open: the trunk report finds T_OUT's flop leaves 0.038 ns past their planned band
+(below and in `signoff/pending`).
 
 ![Placed cells of natoma_bdm by region, with the clk_core trunk](runs/natoma_bdm_layout.png)
 
-The picture (run `route-4`, `make picture`) shows the burst buffer column at the north-west and the history column at the
+The picture (run `route-6`, `make picture`) shows the burst buffer column at the north-west and the history column at the
 north-east, each macro over its own 70 um channel, and the cells coloured by region (input, burst buffers, trellis, history,
 output, registers). The clk_core spine runs in black from the south pin, and the heads of the regional trees are drawn in
 grey.
 
 ## Targets and results
 
-Unless the run column says otherwise, the figures come from run `route-4`, made in a clean clone at commit 82aea03. Runs are
-listed in `runs/index.rst`, and sign-off's figures of that run are in `runs/signoff.csv`.
+Unless the run column says otherwise, the figures come from run `route-6`, whose sign-off run was made at commit 39a41b3 on
+the database built in a clean clone (runs/route-6.rst gives the commit of each stage). Runs are listed in `runs/index.rst`,
+and sign-off's figures of that run are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, 512-symbol bursts | >= 16.5 Msymbol/s (N = 2, one symbol per 8 cycles) | 16.63 Msymbol/s | bench `workload` |
 | Mixed lengths (bench mixed case) | stated in specification 5.3 | 13.57 Msymbol/s (model 13.57) | bench `mixed` |
 | ACS units | 2 to 4 accepted, nearest the planned size | 2 | specification section 1 |
-| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 66,605; size check passes | `route-4` sign-off |
-| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-4` |
-| Utilization over the core (cells and macros) | | 58.6% | `route-4` sign-off placement |
-| Testbench runs | 12 pass | 12 pass, 4.7 s | signoff `bench` |
+| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `route-6` sign-off |
+| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-6` |
+| Utilization over the core (cells and macros) | | 58.5% | `route-6` sign-off placement |
+| Testbench runs | 12 pass | 12 pass | signoff `bench` |
 | Mutants | 26/30 and 14/20 | 29/30 and 18/20 (3 survivors listed) | signoff `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
-| Global-route overflow | 0 | 0 | `route-4` |
-| Detailed-route violations | 0 | 0 | `route-4` route and ECO |
-| DRC (main rules), LVS | clean | clean | `route-4` sign-off |
-| Antenna | no net over the ratio | 11 nets over after the ECO (open) | `route-4` sign-off |
-| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.31 ns | `route-4` sign-off |
-| Hold, func, every corner | >= 0 | +0.06 ns | `route-4` sign-off |
-| Hold, scan_shift | >= 0 | -0.12 ns at fast on one pin, rst_fec_n to its synchronizer (open) | `route-4` sign-off |
-| Slew and capacitance (Liberty) | none over | 36 pins on one constant net at 2.95 ns (open); SRAM outputs 11 fF at most | `route-4` sign-off |
-| Clock-pin slew at typical | <= 150 ps | 282 ps on 12 read registers (open) | `route-4` sign-off |
-| Port register skew, clk_core | <= 0.5 ns | 0.556 ns (open) | `route-4` sign-off |
-| clk_core insertion delay | <= 3.0 ns | 2.89 ns slow, 1.42 ns fast | `route-4` trunk report |
-| clk_core skew over all regions | <= 0.6 ns | 1.08 ns slow, 0.64 ns fast (open) | `route-4` trunk report |
-| Built trunk against its plan | taps and leaves as in specification 7.3 | 9 faults (open, below) | `route-4` trunk report |
-| clk_cfg against the clk_core leaves | within 0.3 ns | 0.12 ns slow, 0.04 ns fast | `route-4` trunk report |
-| Static IR drop | <= 2% per rail | 0.24% VDD, 0.14% VSS | `route-4` sign-off |
-| Power, sustained workload (typical) | | 77.1 mW | `route-4` sign-off |
-| Idle ratio | <= 15% | 8.86% (idle 6.89 mW, workload 77.80 mW, 100% of pins annotated) | `route-4` own check |
-| DC electromigration, IR (own check) | limits met | pass: drop 0.244% VDD, 0.138% VSS, worst current 30% of its limit, every resistor read | `route-4` own check |
-| Scan shift through every chain | 8 chains | 8 of 8 (729 to 736 flops) | `route-4` own check |
-| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-4` own check |
-| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-4` own check |
-| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-4` `make check-views` |
+| Global-route overflow | 0 | 0 | `route-6` |
+| Detailed-route violations | 0 | 0 | `route-6` route and ECO |
+| DRC (main rules), LVS | clean | clean | `route-6` sign-off |
+| Antenna | no net over the ratio | 0 nets over | `route-6` sign-off |
+| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.168 ns | `route-6` sign-off |
+| Hold, func, every corner | >= 0 | +0.066 ns | `route-6` sign-off |
+| Hold, scan_shift, every corner | >= 0 | +0.052 ns | `route-6` sign-off |
+| Slew and capacitance (Liberty) | none over | none over | `route-6` sign-off |
+| Clock-pin slew at typical | <= 150 ps | 146.6 ps | `route-6` sign-off |
+| Port register skew, clk_core | <= 0.5 ns | 0.270 ns | `route-6` sign-off |
+| clk_core insertion delay | <= 3.0 ns | 2.588 ns slow, 1.160 ns fast | `route-6` trunk report |
+| clk_core skew over all regions | <= 0.6 ns | 0.557 ns slow, 0.292 ns fast | `route-6` trunk report |
+| scan_clk skew in scan_shift | <= 0.6 ns | 0.558 ns slow, 0.292 ns fast | `route-6` trunk report |
+| Built trunk against its plan | taps and leaves as in specification 7.3 | 1 fault: T_OUT flop leaves up to 2.588 ns against 2.55 (open) | `route-6` trunk report |
+| clk_cfg against the clk_core leaves | within 0.3 ns | 0.061 ns slow, 0.022 ns fast | `route-6` trunk report |
+| Static IR drop | <= 2% per rail | 0.23% on the worst rail | `route-6` sign-off |
+| Power, sustained workload (typical) | | 74.1 mW | `route-6` sign-off |
+| Idle ratio | <= 15% | 7.37% (idle 5.51 mW, workload 74.78 mW, 100% of pins annotated) | `route-6` own check |
+| DC electromigration, IR (own check) | limits met | pass: drop 0.137% VDD, 0.225% VSS, worst current 26% of its limit | `route-6` own check |
+| Scan shift through every chain | 8 chains | 8 of 8 | `route-6` own check |
+| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-6` own check |
+| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-6` own check |
+| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-6` `make check-views` |
 
 ## Status
 
-`make signoff` chains every stage, the `signoff` command, the project's own checks and the view checks. Run `route-4` ran it
-in a clean clone of the repository, but not as one invocation: make was restarted from the changed stage after each fix of
-the global route, the ECO and the finish stage (runs/route-4.rst). Its sign-off figures are in `runs/signoff.csv`, written by
-`signoff run --record` on that database. Synthesis changed after route-4 (commit f3d8cb8 removes the constant net behind the
-slew miss), so the next full run starts from synthesis.
+`make signoff` chains every stage, the `signoff` command, the project's own checks and the view checks, and runs the own
+checks whatever the verdict. Run `route-6` was built in a clean clone of the repository, but not as one make invocation: it
+took route-5's placement (same inputs) and ran from the clock tree, and make was restarted in the ECO to take up the
+constant-cone step (runs/route-6.rst). Its sign-off figures are in `runs/signoff.csv`, written by `signoff run --record` on
+that database.
 
-Changes since the last whole run on four ACS units (route-2): the block has two ACS units, with the three spare loop cycles
-spent inside the survivor loop, which took setup at the slow corner from -0.64 to +0.31 ns; the SRAM read registers sit
-under their SRAM pins (outputs 11 fF against the 64 fF limit); every SRAM input far from its driver has a buffer under its
-pin; the flow times the slow corner with maximum RC and the fast corner with minimum RC, within 50 ps of sign-off
-(runs/correlation-1.rst); the ECO keeps the routed wires (runs/eco-2.rst); the crossings are bounded by the shorter period;
-the straps keep clear of the channel mouths (runs/route-3.rst).
+Changes since route-4: the clock trees keep every cluster inside one SRAM channel or the open core, which took the routed
+clk_core leaves from 1.85 to 3.64 ns (route-5) to 1.91 to 2.65 ns before the ECO; the ECO balances the trees again on the
+extracted wires (runs/eco-3.rst), repairs scan_shift hold in a pass of its own, and gives the loads of gates that run on tie
+cells tie cells of their own; antenna diodes go in after the ECO's route, which no longer stops the tool now that the ECO
+destroys no cell.
 
 The project's own checks are the scan shift simulation, the four-state reset check, the trunk report against specification
 section 7.3, the idle-power ratio, the IR and current-density check and the TopMetal2 check (`make own-checks`, each with a
@@ -83,21 +84,26 @@ back (`make check-views`, negative test `make check-views-selftest`).
 
 ## Release
 
-There is no release yet. `signoff run signoff/natoma_bdm.toml --release` was run on route-4's database and ended SIGNOFF FAIL
-(25 checks passed; antenna, slack, clocks and electrical failed, since the release bars count open rows as failures). Release
-1.0 waits for a database that passes those bars.
+**Release 1.0.** `signoff run signoff/natoma_bdm.toml --release` was run on the database of run `route-6` that
+`make signoff` built, with the checkout at commit 39a41b3, and ended:
+
+    SIGNOFF PASS natoma_bdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+This commit, with the target table above, is release 1.0. The hand-off views (`make views`) are built from that database and
+each is read back by `make check-views`. The one open item of the project's own checks (the trunk band below) is a
+deviation from the block's own clock plan, with every clock limit of the requirements and of sign-off met.
 
 ## Known weaknesses
 
-Open from route-4, each also in `signoff/pending`:
+Open from route-6, also in `signoff/pending` (a row of the project's own, outside sign-off's checks):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Trunk against its plan | skew 1.08 ns slow; T_OUT leaves to 2.89 ns, T_BUF SRAM pins 1.81 ns against 2.1, taps 0.77 to 0.99 ns against 0.85 to 1.15 | the trees are balanced on placement estimates, and the routed clock wires come out faster; the read registers in the history channels sit at the end of long leaf nets |
-| Antenna | 11 nets | OpenROAD's diode placement stops with a segmentation fault on the ECO's database; jumpers alone fix none |
-| scan_shift hold | -0.12 ns, one pin | the ECO repairs hold only in the flow's constraints |
-| Slew | 36 pins, one net | a constant sine-table net; fixed in synthesis after the run |
-| Clock-pin slew, port skew | 282 ps, 0.556 ns | read registers at the far end of channel leaf nets |
+| Trunk against its plan | T_OUT flop leaves 2.329 to 2.588 ns against 2.4 +/- 0.15 ns; every other figure of specification 7.3 within its limit | the late leaves are history read and write registers whose leaf drivers the ECO upsized for clock-pin slew, which loads the nets above them; three attempts (placement padding in route-4, the ECO's balance in route-5, channel-aware trees in route-6) have brought the trunk from 9 faults to this one |
+
+Narrow margins on route-6: clock-pin slew at typical is 146.6 ps against 150 ps, and the flow's own timing reads the nine
+output FIFO endpoints 0.04 ns short where sign-off reads them met; a repair pass aimed at them cost sign-off 0.16 ns of setup
+and was taken back (runs/route-6.rst, section 5).
 
 The last mutant draw left three mutants alive, none with an effect at a port:
 
