@@ -138,7 +138,7 @@ Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 | `make ci` | the test command: function checks with coverage and mutants, the flow through global placement with its checks, the early sign-off |
 | `make bench` | the bench through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, placement |
-| `make cts global_route route eco finish` | clock tree with scan-shift hold repair, global route, detailed route with antenna rounds, ECO, final database |
+| `make cts global_route route eco finish` | clock tree with scan-shift hold repair, global route, detailed route with antenna rounds, ECO (clock balance on the extraction, repair, a scan_shift hold pass, antenna rounds), final database |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF at slow and fast, one SDC for each mode; `make check-views` reads each back |
 | `make signoff` | everything from a clean checkout, then `signoff run`, the project's own checks and the view checks |
 | `make picture` | the layout picture above from the final database |
