@@ -14,8 +14,8 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The measured figures in this document come from run route-6, which is signed off (SIGNOFF PASS, sign-off run at commit
-39a41b3; see the README).
+The measured figures in this document come from run route-7, which is signed off (SIGNOFF PASS, one ``make signoff`` in a
+clean clone at commit 036802b; see the README). Its figures equal those of run route-6, the run behind release 1.0.
 
 2. Pins
 =======

@@ -437,8 +437,9 @@ early and the flop bands reach from 1.95 to 2.89 ns, so the clk_core skew is 1.0
 fast. The routed clock wires are faster than the placement estimates on which the trees were padded, and the read registers
 under the history SRAM pins hang at the far end of leaf nets that run along the channels (T_OUT's late leaves).
 
-Run route-6, the run that is signed off (commit 39a41b3; trunk report of ``make own-checks`` on sign-off's extraction, 5%
-derate), built the trees with channel-aware clusters and balanced them again in the ECO on the extracted wires:
+Run route-7, the run that is signed off (one ``make signoff`` from a clean clone at commit 036802b; trunk report of
+``make own-checks`` on sign-off's extraction, 5% derate), built the trees with channel-aware clusters and balanced them again
+in the ECO on the extracted wires. Its figures equal route-6's to the last digit:
 
 =====  ========  ========  ===============  ===============  ===============  ===============
 Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
@@ -460,8 +461,11 @@ scan_clk skew in scan_shift                0.558 ns         0.292 ns         0.6
 
 Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, and every figure above
 within its limit. One fault is left: T_OUT's flop leaves reach 2.588 ns against the band's 2.55 ns. Those leaves are read and
-write registers of the history column, whose leaf drivers the ECO upsized for clock-pin slew (146.6 ps at typical against
-150 ps), which loads the nets above them. The miss is listed as open.
+write registers of the history column under the level-2 net clk_core_output_gated_l2_1, behind padding that the tree builder
+placed on estimates and with leaf drivers that the ECO upsized for clock-pin slew. Taking that padding out in the ECO met the
+band (T_OUT 2.33 to 2.52 ns, skew 0.495 ns) but broke the clock-pin slew limit at a third leaf of the same net, whose eight
+sinks spread over 279 x 382 um and which sits 3.4 ps under the limit (runs/route-7.rst, section 4). The miss is listed as
+open; the next step is compact leaf clusters in the open core.
 
 7.4 Modes
 ---------

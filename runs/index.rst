@@ -34,6 +34,8 @@ route-4    82aea03   sign-off        +0.31     0.00       -0.12      0          
 eco-3      6735bbc*  ECO, antenna    +0.20     0.00       +0.06      n/a         0      n/a
 route-5    3a01801   sign-off        +0.10     0.00       +0.02      0           0      1.959
 route-6    39a41b3   SIGNOFF PASS    +0.168    0.00       +0.052     0           0      1.950
+route-7    036802b   SIGNOFF PASS    +0.168    0.00       +0.052     0           0      1.950
+eco-4      dd8eb1f*  sign-off        -0.121    -0.12      +0.055     n/a         0      n/a
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -50,8 +52,11 @@ with two ACS units taken to sign-off. Its hold figure is the scan_shift miss; ho
 records the two-pass ECO with clock balance on route-4's routed database, run in a scratch copy with the scripts of the
 commit after 6735bbc; its figures are the flow's, on its own extraction. runs/route-5.rst records the first whole run with
 the constant cleanup and the two-pass ECO (routed at 6735bbc, ECO onwards at 3a01801). runs/route-6.rst records the run that
-is signed off: the channel-aware clock trees from route-5's placement, with the commit of each stage; its row gives the
-commit of its sign-off run.
+was signed off first (release 1.0): the channel-aware clock trees from route-5's placement, with the commit of each stage;
+its row gives the commit of its sign-off run. runs/route-7.rst records the run that is signed off now (release 1.1): one
+uninterrupted ``make signoff`` from a clean clone, whose figures equal route-6's. Its section 4 records eco-4, the ECO that
+took the padding out in front of T_OUT's late leaves, run from the ECO on in a scratch copy of route-6's routed database with
+the scripts of dd8eb1f: the trunk report passed, sign-off failed on setup and clock-pin slew, and the change was reverted.
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of
