@@ -90,6 +90,11 @@ The setup miss: net30139, a repeater net on the scan path from the output region
 In route-6 and route-7 the ECO's antenna round put a diode on it and routed it again, to 0.065 pF, and sign-off reads that
 path at +0.51 ns. In the trial the antenna round left it alone, and the detour gives -0.12 ns.
 
+A third variant ran the same way on a copy of route-7's routed database: the bypassed leaves were set to sg13g2_buf_4 rather
+than upsized, so that the level-2 net took about the pin load of the padding buffers it lost. It was worse on every count:
+T_OUT's flop leaves reached 2.559 ns (trunk report FAIL, 1 fault; skew 0.537 ns slow), clock-pin slew at the same sinks
+165.2 ps, and setup -0.140 ns at the same SCD pin (SIGNOFF FAIL on slack, clocks and record). It was not committed.
+
 Commit 8630e26 reverts dd8eb1f. This was the fourth attempt at the trunk band (route-4 placement padding, route-5 the ECO's
 balance, route-6 channel-aware trees); the fault stays listed with route-7's figure. The cause is now placed in the tree's
 shape rather than in the ECO: the l2_1 subtree has leaves that are late behind padding and a leaf at the clock-slew limit, so
@@ -108,5 +113,10 @@ A probe on a copy of route-7's routed database removed the wires of the 97 such 
 ECO otherwise) and let the ECO route them again. They came back with the same detours: net30139 at 0.348 pF, and 83 nets still
 over the threshold after the functional pass, whose extraction read setup -0.18 ns and TNS -1.10 ns (route-7: -0.16 and
 -0.45 ns). The probe was stopped there and not committed. net30139's detour follows from a repeater that placement repair
-put inside an SRAM channel; the other 88 nets were not examined. A fix belongs in placement (keeping repair buffers of nets
-that leave a channel out of it). The README lists this as a weakness.
+put inside an SRAM channel, and a count on route-7's route finds a cell pin inside an SRAM channel on 83 of the 89 detoured
+nets (none of them has an SRAM pin). A fix belongs in placement (keeping repair buffers of nets that leave a channel out of
+it). The README lists this as a weakness.
+
+Why the ECO's repair does not mend it: at the ECO, repair_design resizes the repeaters on that path, so the nets count as
+changed and are timed on placement estimates (short), and the setup repair then finds no violation. Routed again, the net
+takes its detour back, and the ECO's own extraction reads -0.16 ns at that SCD pin.

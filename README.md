@@ -106,9 +106,9 @@ Narrow margins on route-7: clock-pin slew at typical is 146.6 ps against 150 ps,
 output FIFO endpoints 0.04 ns short where sign-off reads them met; a repair pass aimed at them cost sign-off 0.16 ns of setup
 and was taken back (runs/route-6.rst, section 5). Setup's +0.168 ns relies on the ECO's antenna round having rerouted one scan
 net that the route stage had detoured (net30139, 1,931 um for a 325 um half-perimeter): left as routed it reads -0.12 ns in
-sign-off (runs/route-7.rst, section 5). The route stage leaves 89 signal nets over 2.5 times their half-perimeter; net30139's
-detour comes from a repeater that placement repair put inside an SRAM channel (the other 88 were not examined), and routing
-them again in the ECO gave the same detours.
+sign-off (runs/route-7.rst, section 5). The route stage leaves 89 signal nets over 2.5 times their half-perimeter; 83 of them
+have a cell inside an SRAM channel (net30139's is a repeater of placement repair), and routing them again in the ECO gave the
+same detours. Any change to the ECO can lose the lucky reroute: both trunk trials of route-7 did.
 
 The last mutant draw left three mutants alive, none with an effect at a port:
 
