@@ -95,6 +95,11 @@ than upsized, so that the level-2 net took about the pin load of the padding buf
 T_OUT's flop leaves reached 2.559 ns (trunk report FAIL, 1 fault; skew 0.537 ns slow), clock-pin slew at the same sinks
 165.2 ps, and setup -0.140 ns at the same SCD pin (SIGNOFF FAIL on slack, clocks and record). It was not committed.
 
+A compaction of the leaf clusters in cts.tcl (sinks moved or swapped between neighbouring clusters of one zone while that
+lowered their squared distances to the cluster centres, with the count of clusters kept) was tried at the tree stage only,
+on route-7's placement. It cut the largest leaf span of T_OUT's open core from 662 to 635 um and the trellis's from 335 to
+301 um: too little to take the outliers out, since the clusters are full at the fanout of 8. It was not committed.
+
 Commit 8630e26 reverts dd8eb1f. This was the fourth attempt at the trunk band (route-4 placement padding, route-5 the ECO's
 balance, route-6 channel-aware trees); the fault stays listed with route-7's figure. The cause is now placed in the tree's
 shape rather than in the ECO: the l2_1 subtree has leaves that are late behind padding and a leaf at the clock-slew limit, so

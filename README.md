@@ -100,7 +100,7 @@ Open from route-7, also in `signoff/pending` (a row of the project's own, outsid
 
 | Item | Figure | Cause |
 |---|---|---|
-| Trunk against its plan | T_OUT flop leaves 2.329 to 2.588 ns against 2.4 +/- 0.15 ns; every other figure of specification 7.3 within its limit | two leaves under clk_core_output_gated_l2_1 sit behind padding that the tree builder placed on estimates; a neighbouring leaf on the same net (eight sinks over 279 x 382 um) is 3.4 ps under the clock-pin slew limit, so taking the padding out (a fourth attempt, runs/route-7.rst section 4) met the band but broke clock slew; the next step is compact open-core clusters in the tree builder. Earlier attempts: placement padding (route-4), the ECO's balance (route-5), channel-aware trees (route-6) |
+| Trunk against its plan | T_OUT flop leaves 2.329 to 2.588 ns against 2.4 +/- 0.15 ns; every other figure of specification 7.3 within its limit | two leaves under clk_core_output_gated_l2_1 sit behind padding that the tree builder placed on estimates; a neighbouring leaf on the same net (eight sinks over 279 x 382 um) is 3.4 ps under the clock-pin slew limit, so taking the padding out (a fourth attempt, runs/route-7.rst section 4) met the band but broke clock slew, and lost the reroute that setup relies on (below); the next step is leaf clusters of the open core without far outliers, in the tree builder. Earlier attempts: placement padding (route-4), the ECO's balance (route-5), channel-aware trees (route-6) |
 
 Narrow margins on route-7: clock-pin slew at typical is 146.6 ps against 150 ps, and the flow's own timing reads the nine
 output FIFO endpoints 0.04 ns short where sign-off reads them met; a repair pass aimed at them cost sign-off 0.16 ns of setup
