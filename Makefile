@@ -49,7 +49,7 @@ $(STAMPS)/cts.sum:          flow/cts.tcl flow/scan_hold.tcl flow/repair.tcl flow
 $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/route.sum:        flow/route.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/eco.sum:          flow/eco.tcl flow/clock_eco.tcl flow/eco_antenna.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
-$(STAMPS)/eco_fix.sum:      flow/eco_fix.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/eco_fix.sum:      flow/eco_fix.tcl flow/clock_eco.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -112,7 +112,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 
 # Nets that the ECO left over the slew limit on its extraction get a buffer.
 $(BUILD)/eco_fix.odb: $(BUILD)/eco.odb $(STAMPS)/eco_fix.sum
-	$(OPENROAD) -log $(LOGS)/eco_fix.log flow/eco_fix.tcl
+	ECO_FIX_PASS=1 $(OPENROAD) -log $(LOGS)/eco_trim.log flow/eco_fix.tcl
+	ECO_FIX_PASS=2 $(OPENROAD) -log $(LOGS)/eco_fix.log flow/eco_fix.tcl
 
 $(BUILD)/final.odb: $(BUILD)/eco_fix.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl

@@ -13,7 +13,10 @@
 #      padding that cts.tcl had placed on estimates);
 #   2. every branch with room below its targets is padded at its root, as
 #      cts.tcl pads, and the padding is measured and topped up by whole
-#      stages only.
+#      stages only;
+#   3. SRAM branches are balanced on their own against the SRAM band (see
+#      "SRAM branches" below), and eco_fix.tcl trims their pins once more
+#      on the extraction after the ECO's route.
 # New and changed nets are estimated from placement, every other net keeps
 # its extraction. The caller routes the changes.
 
@@ -21,6 +24,7 @@
 set clock_flop_latency  2.40
 set clock_sram_latency  2.10
 set clock_leaf_window   0.15
+set clock_sram_window   0.10
 set clock_tap_latency   {input 1.10 buffers 1.15 trellis 0.85 output 0.85}
 set clock_pad_buffer    sg13g2_buf_2
 set clock_fast_buffer   sg13g2_buf_16
@@ -87,6 +91,14 @@ proc clock_target {iterm} {
         return $clock_sram_latency
     }
     return $clock_flop_latency
+}
+
+proc clock_window {iterm} {
+    global clock_leaf_window clock_sram_window
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $clock_sram_window
+    }
+    return $clock_leaf_window
 }
 
 # Sink pins below a tree cell.
@@ -184,7 +196,10 @@ proc clock_stages {room step round} {
 # Pads go at the highest cell whose whole subtree has room, less what was
 # padded above it. Clock gates are not padded in front: their arm is.
 proc clock_pad_tree {inst given step round} {
-    global clock_room_of clock_padded
+    global clock_room_of clock_padded clock_sram_roots
+    if {[lsearch -exact $clock_sram_roots $inst] >= 0} {
+        return
+    }
     set count 0
     if {[clock_is_buffer $inst]} {
         set count [clock_stages [expr {[dict get $clock_room_of $inst] - $given}] $step $round]
@@ -275,6 +290,267 @@ proc clock_bypass {leaf pad} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM branches
+# ----------------------------------------------------------------------------
+# Below each region's gate, one root buffer drives a buffer at the mouth of
+# each SRAM channel, and that buffer the macro's clock pin. In the history
+# column the root's net runs 1 mm up the column, which the placement
+# estimates read fast: route-8's tree came out of cts.tcl with padding at the
+# root and in front of every mouth buffer, all six history pins were late on
+# the route's extraction (2.22 to 2.46 ns), and the late-leaf pass, which
+# takes out only the padding buffer right in front of a late leaf and then
+# upsizes it (a buf_16 on the long net loads it with 16 fF a pin), left them
+# at 2.16 to 2.36 ns against 2.10 +/- 0.10, judged against the flop window.
+# Here each SRAM branch is balanced on its own, against the SRAM band:
+#   1. the padding in front of its root goes, and each chain of buffers from
+#      the root's net to a pin becomes one buffer (clock_strip_sram). The
+#      root keeps its size: a buf_16 there brought the far history pins
+#      0.10 ns earlier in a trial, but its input loads the region's gate,
+#      a slgcp_1, which then passed every gated flop of T_BUF later, and
+#      T_BUF's arm was no longer padded to its tap latency;
+#   2. the branch is left out of the late-leaf pass and the padding rounds;
+#   3. once those rounds are done, each chain whose pin has room for half a
+#      stage is padded (clock_pad_chain). The first stage of each chain goes
+#      in alone and is measured; the rest are counted from it. The root is
+#      not padded here: a stage in front of it read 0.12 ns on estimates
+#      and 0.20 ns once routed (trial on route-8's route database).
+# These estimates read the pins early: a chain's last buffer drives its pin
+# over a net whose extraction is lost once the chain is rebuilt, and the
+# estimate leaves out the channel's coupling (up to 0.10 ns in the trials).
+# eco_fix.tcl trims each pin on the extraction after the ECO's route.
+# The chains' first buffers keep their pins on the root's long net
+# throughout, so that net keeps its extraction, and a trim of one pin below
+# its first buffer leaves the other pins' wires alone.
+proc clock_is_pad {inst} {
+    return [expr {[clock_is_buffer $inst] && [string match *_pad*_buf [$inst getName]]}]
+}
+
+# Takes out a padding buffer with any number of loads: they move to the net
+# in front of it, and the buffer, its output net and the diodes on that net
+# go.
+proc clock_remove_pad {pad} {
+    set upper [[$pad findITerm A] getNet]
+    set lower [[$pad findITerm X] getNet]
+    set moved {}
+    foreach iterm [$lower getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $pad} {
+            continue
+        }
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        } elseif {[$iterm isInputSignal]} {
+            lappend moved $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $upper
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $lower
+}
+
+# Tree cells below a cell, the cell itself left out.
+proc clock_subtree {inst} {
+    set found {}
+    foreach iterm [clock_loads $inst] {
+        set load [$iterm getInst]
+        if {[clock_is_tree_cell $load]} {
+            lappend found $load {*}[clock_subtree $load]
+        }
+    }
+    return $found
+}
+
+# Input loads of a net, antenna diodes left out.
+proc clock_net_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Destroys a net with the antenna diodes on it.
+proc clock_destroy_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+# The padding in front of the root goes. Below the root, each chain of
+# buffers from the root's net to an SRAM pin becomes one buffer: the first of
+# the chain stays where it is, on the root's net, under its own name, takes
+# the master of the chain's last buffer (the mouth buffer) and drives the pin.
+# The root's net keeps its pins, so its extraction still holds. With the
+# chain's first buffer taken out instead, or renamed, the timer read the
+# mouth buffer's pin with no wire in front of it, up to 0.38 ns early at the
+# head of the history column (trials on route-8's route database).
+proc clock_strip_sram {root} {
+    set removed 0
+    while 1 {
+        set net [[$root findITerm A] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![clock_is_pad $driver] || [llength [clock_net_loads $net]] != 1} {
+            break
+        }
+        clock_remove_pad $driver
+        incr removed
+    }
+    foreach iterm [clock_loads $root] {
+        set first [$iterm getInst]
+        if {![clock_is_buffer $first]} {
+            continue
+        }
+        set chain [list $first]
+        while 1 {
+            set loads [clock_net_loads [[clock_output [lindex $chain end]] getNet]]
+            if {[llength $loads] != 1 || ![clock_is_buffer [[lindex $loads 0] getInst]]} {
+                break
+            }
+            lappend chain [[lindex $loads 0] getInst]
+        }
+        if {[llength $chain] < 2} {
+            continue
+        }
+        set mouth [lindex $chain end]
+        set master [$mouth getMaster]
+        set sinks [clock_net_loads [[clock_output $mouth] getNet]]
+        foreach sink $sinks {
+            $sink disconnect
+        }
+        set target [[clock_output $first] getNet]
+        foreach cell [lrange $chain 1 end] {
+            set net [[clock_output $cell] getNet]
+            [clock_output $cell] disconnect
+            [$cell findITerm A] disconnect
+            odb::dbInst_destroy $cell
+            clock_destroy_net $net
+            incr removed
+        }
+        foreach sink $sinks {
+            $sink connect $target
+        }
+        $first swapMaster $master
+    }
+    return $removed
+}
+
+# Inserts one padding stage between a cell's output and its loads.
+# The tag keeps the names of a later session apart from this one's.
+proc clock_pad_output {inst {tag eco_pad}} {
+    global block db clock_pad_buffer clock_pad_serial
+    set output [clock_output $inst]
+    set net [$output getNet]
+    set box [$inst getBBox]
+    set name [$inst getName]_$tag[incr clock_pad_serial]
+    set pad_net [odb::dbNet_create $block $name]
+    $pad_net setSigType CLOCK
+    set pad [odb::dbInst_create $block [$db findMaster $clock_pad_buffer] ${name}_buf]
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend moved $iterm
+        }
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    return $pad
+}
+
+# One padding stage in an SRAM chain. The last buffer of a chain drives the
+# pin over a channel wire that is laid among the macro's other pins: its
+# extraction in a trial on route-8's route database was 75 to 100 fF, over
+# which a buf_2 took 0.35 ns where a buf_8 took 0.15. So the stage goes in
+# below the chain's first buffer, and the first stage of a chain takes that
+# buffer's master while the first buffer becomes a padding buffer: the pin
+# keeps its strong driver.
+proc clock_pad_chain {first {tag eco_pad}} {
+    global db clock_pad_buffer
+    set unpadded [expr {[llength [clock_chain_below $first]] == 0}]
+    set pad [clock_pad_output $first $tag]
+    if {$unpadded} {
+        $pad swapMaster [$first getMaster]
+        $first swapMaster [$db findMaster $clock_pad_buffer]
+    }
+    return $pad
+}
+
+# Room of a mouth buffer: the target less the latest arrival of its pins.
+proc clock_mouth_room {mouth} {
+    set least ""
+    foreach iterm [clock_sinks $mouth] {
+        set value [expr {[clock_target $iterm] - [clock_arrival $iterm]}]
+        if {$least eq "" || $value < $least} {
+            set least $value
+        }
+    }
+    return $least
+}
+
+proc clock_balance_sram {root} {
+    global clock_fast_buffer db
+    set mouths {}
+    foreach iterm [clock_loads $root] {
+        if {[clock_is_tree_cell [$iterm getInst]]} {
+            lappend mouths [$iterm getInst]
+        }
+    }
+    set step [dict create]
+    set measured [dict create]
+    foreach mouth $mouths {
+        dict set step $mouth 0.12
+        dict set measured $mouth 0
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set room_of [dict create]
+        foreach mouth $mouths {
+            dict set room_of $mouth [clock_mouth_room $mouth]
+        }
+        # A stage count is rounded to the nearest once the stage is measured;
+        # until then one stage goes in.
+        set padded {}
+        foreach mouth $mouths {
+            set room [dict get $room_of $mouth]
+            if {$room >= 0.5 * [dict get $step $mouth]} {
+                set count [expr {[dict get $measured $mouth]
+                    ? max(1, int(floor($room / [dict get $step $mouth] + 0.5))) : 1}]
+                for {set stage 0} {$stage < $count} {incr stage} {
+                    clock_pad_chain $mouth
+                }
+                lappend padded $mouth $count
+            }
+        }
+        puts [format "clock_eco: SRAM branch %s round %d, pins %s ns early, %d stages" [$root getName] $round \
+            [join [lmap mouth $mouths {format %.3f [dict get $room_of $mouth]}] " "] \
+            [tcl::mathop::+ {*}[dict values $padded]]]
+        if {[llength $padded] == 0} {
+            break
+        }
+        clock_parasitics
+        dict for {mouth count} $padded {
+            dict set step $mouth [expr {max(0.05, ([dict get $room_of $mouth] - [clock_mouth_room $mouth]) / $count)}]
+            dict set measured $mouth 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Roots
 # ----------------------------------------------------------------------------
 # Each clk_core arm starts at its first repeater beside the hub, and below it
@@ -283,9 +559,10 @@ proc clock_bypass {leaf pad} {
 # own port and is left as built.
 proc clock_balance {} {
     global block db clock_tap_latency clock_gate_latency clock_room_of clock_padded clock_held
-    global clock_flop_latency clock_sram_latency clock_leaf_window clock_fast_buffer
+    global clock_flop_latency clock_sram_latency clock_fast_buffer clock_sram_roots
 
     set roots {}
+    set clock_sram_roots {}
     set clock_gate_latency [dict create]
     dict for {region latency} $clock_tap_latency {
         set arm [$block findInst clk_core_${region}_feed0_buf]
@@ -295,6 +572,10 @@ proc clock_balance {} {
         }
         dict set clock_gate_latency [$gate getName] $latency
         lappend roots $arm
+        set sram_root [$block findInst clk_core_${region}_sram_buf]
+        if {$sram_root ne "NULL"} {
+            lappend clock_sram_roots $sram_root
+        }
     }
     set cfg_root [$block findInst clk_cfg_tree_buf]
     if {$cfg_root eq "NULL"} {
@@ -303,6 +584,23 @@ proc clock_balance {} {
     lappend roots $cfg_root
     clock_update
     puts "clock_eco: leaves before, [clock_spread $roots]"
+    foreach root $clock_sram_roots {
+        puts "clock_eco: SRAM branch [$root getName] before, [clock_spread [list $root]]"
+    }
+
+    # SRAM branches lose their padding, and their leaves stay out of the
+    # late-leaf pass.
+    set stripped 0
+    set sram_leaves {}
+    foreach root $clock_sram_roots {
+        incr stripped [clock_strip_sram $root]
+        lappend sram_leaves {*}[clock_leaves $root]
+    }
+    puts "clock_eco: $stripped padding buffers taken out of [llength $clock_sram_roots] SRAM branches"
+    clock_parasitics
+    foreach root $clock_sram_roots {
+        puts "clock_eco: SRAM branch [$root getName] unpadded, [clock_spread [list $root]]"
+    }
 
     # Late leaves. The decisions are taken on the arrivals before any edit.
     set fast_master [$db findMaster $clock_fast_buffer]
@@ -311,14 +609,17 @@ proc clock_balance {} {
     set late_leaves {}
     foreach root $roots {
         foreach leaf [clock_leaves $root] {
+            if {[lsearch -exact $sram_leaves $leaf] >= 0} {
+                continue
+            }
             set late 0
             set early_room ""
             foreach iterm [clock_loads $leaf] {
                 set arrival [clock_arrival $iterm]
-                if {$arrival > [clock_target $iterm] + $clock_leaf_window} {
+                if {$arrival > [clock_target $iterm] + [clock_window $iterm]} {
                     set late 1
                 }
-                set room [expr {$arrival - ([clock_target $iterm] - $clock_leaf_window)}]
+                set room [expr {$arrival - ([clock_target $iterm] - [clock_window $iterm])}]
                 if {$early_room eq "" || $room < $early_room} {
                     set early_room $room
                 }
@@ -371,9 +672,214 @@ proc clock_balance {} {
         clock_parasitics
         puts "clock_eco: leaves padded, [clock_spread $roots]"
     }
+    foreach root $clock_sram_roots {
+        clock_balance_sram $root
+        puts "clock_eco: SRAM branch [$root getName] balanced, [clock_spread [list $root]]"
+    }
     foreach region [dict keys $clock_tap_latency] {
         set gate [$block findInst u_gate_${region}.u_cell]
         puts [format "clock_eco: tap %-8s %.3f ns, plan %.2f" $region [clock_arrival [$gate findITerm CLK]] \
             [dict get $clock_tap_latency $region]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock trim on the extracted block
+# ----------------------------------------------------------------------------
+# Called by eco_fix.tcl in each of its two passes, on the extraction of the
+# database before it. The balance above pads on estimates for its new nets,
+# which read the pins early, and the route moves them again. Each pin more
+# than clock_trim_tolerance from its target is trimmed in its own chain, in
+# one of two ways:
+#   1. whole padding stages in or out of its chain, where that brings it
+#      nearer its target, counted from the delay of a padding stage measured
+#      on the extraction. The pin's driver stays;
+#   2. otherwise the size of one buffer of the chain at a time, the first
+#      one included, chosen on the timer among clock_trim_masters where that
+#      brings the pin nearer its target and keeps the branch's slew at the
+#      slow corner within clock_trim_slew. A size change keeps every net's
+#      pins, so the extraction still holds and the timer's reading is
+#      exact. The first buffer sits on the root's long net, which the route
+#      then lays again for every pin, so it is taken only where it does
+#      better by 0.02 ns.
+# Nothing is estimated: the edits of a pass are all decided on the
+# extraction it reads, and the next pass, or the trunk report, measures
+# them routed.
+set clock_trim_tolerance 0.05
+set clock_trim_masters   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trim_slew      0.18
+set clock_trimmed        {}
+
+# Worst slew at the slow corner over a branch's pins, in ns.
+proc clock_branch_slew {root} {
+    set slew 0.0
+    foreach iterm [clock_sinks $root] {
+        set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    return $slew
+}
+
+# Distance of a chain's pins from their target: positive when late.
+proc clock_chain_error {first} {
+    return [expr {-[clock_mouth_room $first]}]
+}
+
+# Buffers below a chain's first buffer, from its output down to the pin.
+proc clock_chain_below {first} {
+    set chain {}
+    set cell $first
+    while 1 {
+        set loads [clock_net_loads [[clock_output $cell] getNet]]
+        if {[llength $loads] != 1 || ![clock_is_buffer [[lindex $loads 0] getInst]]} {
+            break
+        }
+        set cell [[lindex $loads 0] getInst]
+        lappend chain $cell
+    }
+    return $chain
+}
+
+proc clock_stage_delay {cell} {
+    return [expr {[clock_arrival [clock_output $cell]] - [clock_arrival [$cell findITerm A]]}]
+}
+
+proc clock_trim_sram {root} {
+    global db clock_trim_tolerance clock_trim_masters clock_trim_slew clock_trimmed clock_pad_buffer
+    set firsts {}
+    foreach iterm [clock_loads $root] {
+        if {[clock_is_tree_cell [$iterm getInst]]} {
+            lappend firsts [$iterm getInst]
+        }
+    }
+    set report [lmap first $firsts {format %+.3f [clock_chain_error $first]}]
+    puts [format "clock_trim: %s, pins %s ns from target, slew up to %.0f ps" [$root getName] [join $report " "] \
+        [expr {[clock_branch_slew $root] * 1e3}]]
+
+    # A padding stage is measured where one drives another buffer of a
+    # chain; 0.12 ns where none does.
+    set stages {}
+    foreach first $firsts {
+        foreach cell [lrange [clock_chain_below $first] 0 end-1] {
+            if {[clock_is_pad $cell] && [[$cell getMaster] getName] eq $clock_pad_buffer} {
+                lappend stages [clock_stage_delay $cell]
+            }
+        }
+    }
+    set stage [expr {[llength $stages] ? [tcl::mathop::+ {*}$stages] / [llength $stages] : 0.12}]
+
+    # Whole stages where one brings a pin nearer, decided on the extraction
+    # before any edit; sizes for the pins left.
+    set plan {}
+    set sized {}
+    foreach first $firsts {
+        set error [clock_chain_error $first]
+        if {abs($error) <= $clock_trim_tolerance} {
+            continue
+        }
+        set chain [clock_chain_below $first]
+        if {$error < 0} {
+            set count [expr {int(floor(-$error / $stage + 0.5))}]
+            if {$count > 0} {
+                lappend plan [list add $first $count]
+                continue
+            }
+        } else {
+            set left $error
+            set chosen {}
+            set removable {}
+            foreach cell [lrange $chain 0 end-1] {
+                if {[clock_is_pad $cell]} {
+                    lappend removable [list $cell [clock_stage_delay $cell]]
+                }
+            }
+            foreach item [lsort -real -decreasing -index 1 $removable] {
+                lassign $item cell saving
+                if {abs($left - $saving) < abs($left)} {
+                    lappend chosen $cell
+                    set left [expr {$left - $saving}]
+                }
+            }
+            if {[llength $chosen]} {
+                lappend plan [list remove $first $chosen]
+                continue
+            }
+            # A chain padded by one stage is its first buffer, made a
+            # padding buffer, and the pin's driver: the stage comes out by
+            # taking the driver out and giving its master back to the first.
+            if {[llength $chain] == 1 && [clock_is_pad [lindex $chain 0]]
+                    && [[$first getMaster] getName] eq $clock_pad_buffer} {
+                set saving [clock_stage_delay [lindex $chain 0]]
+                if {abs($error - $saving) < abs($error)} {
+                    lappend plan [list unpad $first [lindex $chain 0]]
+                    continue
+                }
+            }
+        }
+        lappend sized $first
+    }
+
+    # Sizes, one buffer at a time, while one brings the pin nearer.
+    set edits 0
+    foreach first $sized {
+        for {set step 0} {$step < 3} {incr step} {
+            set error [clock_chain_error $first]
+            if {abs($error) <= $clock_trim_tolerance} {
+                break
+            }
+            set best ""
+            set best_error $error
+            foreach cell [list {*}[clock_chain_below $first] $first] {
+                set old [$cell getMaster]
+                foreach name $clock_trim_masters {
+                    if {$name eq [$old getName]} {
+                        continue
+                    }
+                    $cell swapMaster [$db findMaster $name]
+                    clock_update
+                    set trial [clock_chain_error $first]
+                    set margin [expr {$cell eq $first ? 0.02 : 0.005}]
+                    if {[clock_branch_slew $root] <= $clock_trim_slew
+                            && abs($trial) < abs($best_error) - $margin} {
+                        set best_error $trial
+                        set best [list $cell $name]
+                    }
+                    $cell swapMaster $old
+                }
+            }
+            clock_update
+            if {$best eq ""} {
+                break
+            }
+            lassign $best cell name
+            puts [format "clock_trim: %s resized from %s to %s, pin %+.3f ns from target" [$cell getName] \
+                [[$cell getMaster] getName] $name $best_error]
+            $cell swapMaster [$db findMaster $name]
+            lappend clock_trimmed [$cell getName]
+            incr edits
+            clock_update
+        }
+    }
+
+    foreach item $plan {
+        lassign $item action first what
+        if {$action eq "add"} {
+            for {set index 0} {$index < $what} {incr index} {
+                lappend clock_trimmed [[clock_pad_chain $first trim_pad] getName] [$first getName]
+            }
+            puts [format "clock_trim: %s, %d stages of about %.3f ns added" [$first getName] $what $stage]
+        } elseif {$action eq "unpad"} {
+            set master [$what getMaster]
+            puts [format "clock_trim: %s, its one stage %s taken out" [$first getName] [$what getName]]
+            clock_remove_pad $what
+            $first swapMaster $master
+            lappend clock_trimmed [$first getName]
+        } else {
+            foreach cell $what {
+                puts [format "clock_trim: %s, stage %s taken out" [$first getName] [$cell getName]]
+                clock_remove_pad $cell
+            }
+        }
+        incr edits
+    }
+    return $edits
 }

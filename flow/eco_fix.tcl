@@ -1,12 +1,44 @@
 # ============================================================================
-# eco_fix.tcl : last slew misses on the routed block, fixed by ECO
+# eco_fix.tcl : last slew misses and SRAM clock pins on the routed block
 # ============================================================================
 
+# The stage runs twice, each pass a session of its own. The first works on
+# the ECO's extraction and writes eco_trim with an extraction of its own; the
+# second works on that and writes eco_fix. The SRAM clock trim decides its
+# edits on the extraction it reads, so the second pass measures the first
+# pass's edits routed and trims what is still outside the tolerance.
 source flow/load.tcl
 source flow/repair.tcl
 source flow/channels.tcl
 set_thread_count 8
-load_stage eco
+
+set fix_pass [expr {[info exists ::env(ECO_FIX_PASS)] ? $::env(ECO_FIX_PASS) : 1}]
+switch -- $fix_pass {
+    1 {
+        set fix_input  eco
+        set fix_output eco_trim
+    }
+    2 {
+        set fix_input  eco_trim
+        set fix_output eco_fix
+    }
+    default {
+        error "eco_fix: unknown pass '$fix_pass'"
+    }
+}
+puts "eco_fix: pass $fix_pass, $fix_input to $fix_output"
+
+# The first pass's output is extracted for the second.
+proc finish_pass {} {
+    global fix_pass fix_output build_dir
+    save_stage $fix_output
+    if {$fix_pass == 1} {
+        extract_corners $build_dir/$fix_output
+    }
+    exit
+}
+
+load_stage $fix_input
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -24,7 +56,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # at 2.70 ns against 2.51 at the slow corner. Each such net gets one buffer
 # beside its driver, which takes every load.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_$corner.spef
+    read_spef -corner $corner $build_dir/${fix_input}_$corner.spef
 }
 sta::redirect_string_begin
 report_check_types -max_slew -violators -corner slow
@@ -59,14 +91,36 @@ foreach net [$block getNets] {
     }
 }
 
-if {[llength $nets] == 0} {
-    save_stage eco_fix
-    exit
+# SRAM clock pins outside the trim tolerance of their target (clock_eco.tcl).
+source flow/clock_eco.tcl
+foreach corner $corners {
+    set clock_spef($corner) $build_dir/${fix_input}_$corner.spef
+}
+set sram_roots {}
+foreach region [dict keys $clock_tap_latency] {
+    set root [$block findInst clk_core_${region}_sram_buf]
+    if {$root ne "NULL"} {
+        lappend sram_roots $root
+    }
+}
+clock_update
+set trim_needed 0
+foreach root $sram_roots {
+    set worst 0.0
+    foreach iterm [clock_sinks $root] {
+        set worst [expr {max($worst, abs([clock_arrival $iterm] - [clock_target $iterm]))}]
+    }
+    puts [format "eco_fix: SRAM branch %s, %s, worst %.3f ns from target" [$root getName] \
+        [clock_spread [list $root]] $worst]
+    if {$worst > $clock_trim_tolerance} {
+        set trim_needed 1
+    }
 }
 
-# ----------------------------------------------------------------------------
-# Buffers
-# ----------------------------------------------------------------------------
+if {[llength $nets] == 0 && !$trim_needed} {
+    finish_pass
+}
+
 remove_fillers
 set_routing_layers -signal ${signal_layer_min}-TopMetal1 -clock ${signal_layer_min}-TopMetal1
 foreach layer [array names route_adjust] {
@@ -74,6 +128,10 @@ foreach layer [array names route_adjust] {
 }
 set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
 
 set slew_buffer sg13g2_buf_8
 set index 0
@@ -99,10 +157,23 @@ foreach net $nets {
     incr index
 }
 
-# Only the new buffers move.
+# ----------------------------------------------------------------------------
+# SRAM clock trim
+# ----------------------------------------------------------------------------
+# After the slew buffers, which the resizer inserts on the extraction as it
+# was read; the trim's readings are those of the timer with the new buffers'
+# nets unannotated, far from any SRAM clock.
+set trims 0
+foreach root $sram_roots {
+    incr trims [clock_trim_sram $root]
+}
+puts "eco_fix: $trims SRAM clock edits"
+
+# Only the new and resized buffers move.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_buffer_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_buffer_* [$inst getName]]
+            && [lsearch -exact $clock_trimmed [$inst getName]] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -129,23 +200,23 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_fix: wires of $changed changed nets removed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_fix.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$fix_output.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route, antennas and filler
 # ----------------------------------------------------------------------------
 proc route_in_detail {} {
-    global report_dir
+    global report_dir fix_output
     detailed_route \
-        -output_drc $report_dir/eco_fix_drc.rpt \
+        -output_drc $report_dir/${fix_output}_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
 }
 route_in_detail
 
 unfence_channels
-repair_routed_antennas route_in_detail eco_fix
+repair_routed_antennas route_in_detail $fix_output
 fence_channels
 filler_placement $fill_cells
 global_connect
-save_stage eco_fix
+finish_pass
