@@ -302,18 +302,20 @@ proc clock_bypass {leaf pad} {
 # upsizes it (a buf_16 on the long net loads it with 16 fF a pin), left them
 # at 2.16 to 2.36 ns against 2.10 +/- 0.10, judged against the flop window.
 # Here each SRAM branch is balanced on its own, against the SRAM band:
-#   1. the padding in front of its root goes, and each chain of buffers from
-#      the root's net to a pin becomes one buffer (clock_strip_sram). The
+#   1. the padding in front of its root goes, each chain of buffers from
+#      the root's net to a pin becomes one buffer (clock_strip_sram), and
+#      the chains are hung on a spine of short nets (clock_build_spine). The
 #      root keeps its size: a buf_16 there brought the far history pins
 #      0.10 ns earlier in a trial, but its input loads the region's gate,
 #      a slgcp_1, which then passed every gated flop of T_BUF later, and
 #      T_BUF's arm was no longer padded to its tap latency;
 #   2. the branch is left out of the late-leaf pass and the padding rounds;
-#   3. once those rounds are done, each chain whose pin has room for half a
+#   3. once those rounds are done, each chain whose pin has room for a whole
 #      stage is padded (clock_pad_chain). The first stage of each chain goes
-#      in alone and is measured; the rest are counted from it. The root is
-#      not padded here: a stage in front of it read 0.12 ns on estimates
-#      and 0.20 ns once routed (trial on route-8's route database).
+#      in alone and is measured; the rest are counted from it, rounded down.
+#      The root is not padded here: a stage in front of it read 0.12 ns on
+#      estimates and 0.20 ns once routed (trial on route-8's route
+#      database).
 # These estimates read the pins early: a chain's last buffer drives its pin
 # over a net whose extraction is lost once the chain is rebuilt, and the
 # estimate leaves out the channel's coupling (up to 0.10 ns in the trials).
@@ -473,22 +475,103 @@ proc clock_pad_output {inst {tag eco_pad}} {
     return $pad
 }
 
-# One padding stage in an SRAM chain. The last buffer of a chain drives the
-# pin over a channel wire that is laid among the macro's other pins: its
-# extraction in a trial on route-8's route database was 75 to 100 fF, over
-# which a buf_2 took 0.35 ns where a buf_8 took 0.15. So the stage goes in
-# below the chain's first buffer, and the first stage of a chain takes that
-# buffer's master while the first buffer becomes a padding buffer: the pin
-# keeps its strong driver.
+# One padding stage in an SRAM chain, below its first buffer. The last buffer
+# of a chain drives the pin over a channel wire that is laid among the
+# macro's other pins: its extraction in a trial on route-8's route database
+# was 75 to 100 fF, over which a buf_2 took 0.35 ns where a buf_8 took 0.15.
+# So a chain's first stage takes the first buffer's master and drives the
+# pin, and later stages are padding buffers above it. The first buffer never
+# changes, so its pin on the spine's net keeps its extraction, and every
+# stage can come out again without touching it.
 proc clock_pad_chain {first {tag eco_pad}} {
-    global db clock_pad_buffer
     set unpadded [expr {[llength [clock_chain_below $first]] == 0}]
     set pad [clock_pad_output $first $tag]
     if {$unpadded} {
         $pad swapMaster [$first getMaster]
-        $first swapMaster [$db findMaster $clock_pad_buffer]
     }
     return $pad
+}
+
+# Spine buffers of an SRAM branch, and the chains' first buffers below the
+# root and its spine.
+proc clock_is_spine {inst} {
+    return [string match *_spine*_buf [$inst getName]]
+}
+
+proc clock_sram_firsts {root} {
+    set found {}
+    foreach iterm [clock_loads $root] {
+        set load [$iterm getInst]
+        if {[clock_is_spine $load]} {
+            lappend found {*}[clock_sram_firsts $load]
+        } elseif {[clock_is_tree_cell $load]} {
+            lappend found $load
+        }
+    }
+    return $found
+}
+
+proc clock_spine_nets {root} {
+    set found [list [[clock_output $root] getNet]]
+    foreach iterm [clock_loads $root] {
+        if {[clock_is_spine [$iterm getInst]]} {
+            lappend found {*}[clock_spine_nets [$iterm getInst]]
+        }
+    }
+    return $found
+}
+
+# The spine: the chains' first buffers are taken in order of distance from
+# the root, and a chain more than clock_spine_span from the driver of the
+# current segment starts a new segment, driven by a new buffer beside that
+# chain's first buffer on the segment before. The root's one net up the
+# history column (981 um of span) was laid at 2,229 um by the ECO's route in
+# a trial, and again at 2,230 um when laid alone afterwards, through the
+# logic west of the column: the column's west side is full of the channels'
+# wires. Its far pins then came 0.4 ns after the root and with a slow edge,
+# over which their first buffers took another 0.35 ns, later than the band
+# before any padding. The span is that of the leaf clusters (section 7.3).
+set clock_spine_span 450.0
+set clock_spine_buffer sg13g2_buf_8
+
+proc clock_build_spine {root} {
+    global block db clock_spine_span clock_spine_buffer
+    set dbu [$block getDbUnitsPerMicron]
+    set origin [$root getLocation]
+    set items {}
+    foreach iterm [clock_loads $root] {
+        set load [$iterm getInst]
+        if {[clock_is_tree_cell $load]} {
+            lassign [$load getLocation] x y
+            lappend items [list $load [expr {(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / double($dbu)}]]
+        }
+    }
+    set driver_at $origin
+    set net [[clock_output $root] getNet]
+    set count 0
+    foreach item [lsort -real -index 1 $items] {
+        set first [lindex $item 0]
+        lassign [$first getLocation] x y
+        set reach [expr {(abs($x - [lindex $driver_at 0]) + abs($y - [lindex $driver_at 1])) / double($dbu)}]
+        if {$reach > $clock_spine_span} {
+            incr count
+            set name [$root getName]_spine$count
+            set spine_net [odb::dbNet_create $block $name]
+            $spine_net setSigType CLOCK
+            set spine [odb::dbInst_create $block [$db findMaster $clock_spine_buffer] ${name}_buf]
+            $spine setLocation $x $y
+            $spine setPlacementStatus PLACED
+            [$spine findITerm A] connect $net
+            [$spine findITerm X] connect $spine_net
+            set net $spine_net
+            set driver_at [list $x $y]
+        }
+        if {[[$first findITerm A] getNet] ne $net} {
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $net
+        }
+    }
+    return $count
 }
 
 # Room of a mouth buffer: the target less the latest arrival of its pins.
@@ -504,13 +587,7 @@ proc clock_mouth_room {mouth} {
 }
 
 proc clock_balance_sram {root} {
-    global clock_fast_buffer db
-    set mouths {}
-    foreach iterm [clock_loads $root] {
-        if {[clock_is_tree_cell [$iterm getInst]]} {
-            lappend mouths [$iterm getInst]
-        }
-    }
+    set mouths [clock_sram_firsts $root]
     set step [dict create]
     set measured [dict create]
     foreach mouth $mouths {
@@ -522,14 +599,15 @@ proc clock_balance_sram {root} {
         foreach mouth $mouths {
             dict set room_of $mouth [clock_mouth_room $mouth]
         }
-        # A stage count is rounded to the nearest once the stage is measured;
-        # until then one stage goes in.
+        # Whole stages only, the first one alone until it is measured. The
+        # pins read early here, and the trim after the route can add a stage
+        # to a chain but not always take one out.
         set padded {}
         foreach mouth $mouths {
             set room [dict get $room_of $mouth]
-            if {$room >= 0.5 * [dict get $step $mouth]} {
+            if {$room >= [dict get $step $mouth]} {
                 set count [expr {[dict get $measured $mouth]
-                    ? max(1, int(floor($room / [dict get $step $mouth] + 0.5))) : 1}]
+                    ? max(1, int(floor($room / [dict get $step $mouth]))) : 1}]
                 for {set stage 0} {$stage < $count} {incr stage} {
                     clock_pad_chain $mouth
                 }
@@ -591,12 +669,15 @@ proc clock_balance {} {
     # SRAM branches lose their padding, and their leaves stay out of the
     # late-leaf pass.
     set stripped 0
+    set spines 0
     set sram_leaves {}
     foreach root $clock_sram_roots {
         incr stripped [clock_strip_sram $root]
+        incr spines [clock_build_spine $root]
         lappend sram_leaves {*}[clock_leaves $root]
     }
-    puts "clock_eco: $stripped padding buffers taken out of [llength $clock_sram_roots] SRAM branches"
+    puts "clock_eco: $stripped padding buffers taken out of [llength $clock_sram_roots] SRAM branches,\
+        $spines spine buffers added"
     clock_parasitics
     foreach root $clock_sram_roots {
         puts "clock_eco: SRAM branch [$root getName] unpadded, [clock_spread [list $root]]"
@@ -689,19 +770,19 @@ proc clock_balance {} {
 # Called by eco_fix.tcl in each of its two passes, on the extraction of the
 # database before it. The balance above pads on estimates for its new nets,
 # which read the pins early, and the route moves them again. Each pin more
-# than clock_trim_tolerance from its target is trimmed in its own chain, in
-# one of two ways:
+# than clock_trim_tolerance from its target is trimmed below the first
+# buffer of its chain, so that no pin of the root's long net changes and that
+# net keeps its wires: in a trial, one resized first buffer had the long net
+# laid again, at 1,052 um where the ECO's route had laid 2,441 um, and every
+# history pin moved 0.3 ns. A pin is trimmed one of two ways:
 #   1. whole padding stages in or out of its chain, where that brings it
 #      nearer its target, counted from the delay of a padding stage measured
-#      on the extraction. The pin's driver stays;
-#   2. otherwise the size of one buffer of the chain at a time, the first
-#      one included, chosen on the timer among clock_trim_masters where that
-#      brings the pin nearer its target and keeps the branch's slew at the
-#      slow corner within clock_trim_slew. A size change keeps every net's
-#      pins, so the extraction still holds and the timer's reading is
-#      exact. The first buffer sits on the root's long net, which the route
-#      then lays again for every pin, so it is taken only where it does
-#      better by 0.02 ns.
+#      on the extraction (clock_pad_chain, clock_remove_pad);
+#   2. otherwise the size of one buffer below the first at a time, chosen on
+#      the timer among clock_trim_masters where that brings the pin nearer
+#      its target and keeps the branch's slew at the slow corner within
+#      clock_trim_slew. A size change keeps every net's pins, so the
+#      extraction still holds and the timer's reading is exact.
 # Nothing is estimated: the edits of a pass are all decided on the
 # extraction it reads, and the next pass, or the trunk report, measures
 # them routed.
@@ -745,12 +826,7 @@ proc clock_stage_delay {cell} {
 
 proc clock_trim_sram {root} {
     global db clock_trim_tolerance clock_trim_masters clock_trim_slew clock_trimmed clock_pad_buffer
-    set firsts {}
-    foreach iterm [clock_loads $root] {
-        if {[clock_is_tree_cell [$iterm getInst]]} {
-            lappend firsts [$iterm getInst]
-        }
-    }
+    set firsts [clock_sram_firsts $root]
     set report [lmap first $firsts {format %+.3f [clock_chain_error $first]}]
     puts [format "clock_trim: %s, pins %s ns from target, slew up to %.0f ps" [$root getName] [join $report " "] \
         [expr {[clock_branch_slew $root] * 1e3}]]
@@ -787,7 +863,7 @@ proc clock_trim_sram {root} {
             set left $error
             set chosen {}
             set removable {}
-            foreach cell [lrange $chain 0 end-1] {
+            foreach cell $chain {
                 if {[clock_is_pad $cell]} {
                     lappend removable [list $cell [clock_stage_delay $cell]]
                 }
@@ -803,17 +879,6 @@ proc clock_trim_sram {root} {
                 lappend plan [list remove $first $chosen]
                 continue
             }
-            # A chain padded by one stage is its first buffer, made a
-            # padding buffer, and the pin's driver: the stage comes out by
-            # taking the driver out and giving its master back to the first.
-            if {[llength $chain] == 1 && [clock_is_pad [lindex $chain 0]]
-                    && [[$first getMaster] getName] eq $clock_pad_buffer} {
-                set saving [clock_stage_delay [lindex $chain 0]]
-                if {abs($error - $saving) < abs($error)} {
-                    lappend plan [list unpad $first [lindex $chain 0]]
-                    continue
-                }
-            }
         }
         lappend sized $first
     }
@@ -828,7 +893,7 @@ proc clock_trim_sram {root} {
             }
             set best ""
             set best_error $error
-            foreach cell [list {*}[clock_chain_below $first] $first] {
+            foreach cell [clock_chain_below $first] {
                 set old [$cell getMaster]
                 foreach name $clock_trim_masters {
                     if {$name eq [$old getName]} {
@@ -837,9 +902,8 @@ proc clock_trim_sram {root} {
                     $cell swapMaster [$db findMaster $name]
                     clock_update
                     set trial [clock_chain_error $first]
-                    set margin [expr {$cell eq $first ? 0.02 : 0.005}]
                     if {[clock_branch_slew $root] <= $clock_trim_slew
-                            && abs($trial) < abs($best_error) - $margin} {
+                            && abs($trial) < abs($best_error) - 0.005} {
                         set best_error $trial
                         set best [list $cell $name]
                     }
@@ -864,15 +928,9 @@ proc clock_trim_sram {root} {
         lassign $item action first what
         if {$action eq "add"} {
             for {set index 0} {$index < $what} {incr index} {
-                lappend clock_trimmed [[clock_pad_chain $first trim_pad] getName] [$first getName]
+                lappend clock_trimmed [[clock_pad_chain $first trim_pad] getName]
             }
             puts [format "clock_trim: %s, %d stages of about %.3f ns added" [$first getName] $what $stage]
-        } elseif {$action eq "unpad"} {
-            set master [$what getMaster]
-            puts [format "clock_trim: %s, its one stage %s taken out" [$first getName] [$what getName]]
-            clock_remove_pad $what
-            $first swapMaster $master
-            lappend clock_trimmed [$first getName]
         } else {
             foreach cell $what {
                 puts [format "clock_trim: %s, stage %s taken out" [$first getName] [$cell getName]]
@@ -882,4 +940,49 @@ proc clock_trim_sram {root} {
         incr edits
     }
     return $edits
+}
+
+# Routed length of a net in um, from its wires, and the half-perimeter of its
+# pins.
+proc clock_wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous ""
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode in {0 1 2 6 7}} {
+            set previous ""
+        } elseif {$opcode in {4 5}} {
+            set point [$decoder getPoint]
+            set layer [[$decoder getLayer] getName]
+            if {$previous ne "" && [lindex $previous 2] eq $layer} {
+                incr length [expr {abs([lindex $point 0] - [lindex $previous 0])
+                                   + abs([lindex $point 1] - [lindex $previous 1])}]
+            }
+            set previous [list [lindex $point 0] [lindex $point 1] $layer]
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -117,6 +117,29 @@ foreach root $sram_roots {
     }
 }
 
+# The spine nets of an SRAM branch run along a macro column. Laid among the
+# ECO's other changes, the history root's single net came out at 2,441 um
+# for a span of 990 um in one trial and 2,229 um in another, and the far
+# pins' delay then differed by up to 0.3 ns from a laying of 1,052 um. In
+# the first pass a spine net over 1.25 times its span is laid again, and its
+# branch is trimmed in the second pass only, on the new wires.
+set relaid {}
+set relaid_nets {}
+foreach root $sram_roots {
+    foreach net [clock_spine_nets $root] {
+        set length [clock_wire_length $net]
+        set span [clock_net_span $net]
+        puts [format "eco_fix: %s routed over %.0f um for a span of %.0f um" [$net getName] $length $span]
+        if {$fix_pass == 1 && $length > 1.25 * $span} {
+            lappend relaid_nets $net
+            if {[lsearch -exact $relaid $root] < 0} {
+                lappend relaid $root
+            }
+            set trim_needed 1
+        }
+    }
+}
+
 if {[llength $nets] == 0 && !$trim_needed} {
     finish_pass
 }
@@ -163,9 +186,20 @@ foreach net $nets {
 # After the slew buffers, which the resizer inserts on the extraction as it
 # was read; the trim's readings are those of the timer with the new buffers'
 # nets unannotated, far from any SRAM clock.
+# A pin taken off and put back marks a net for the incremental router,
+# which lays it again once its wires are gone.
+foreach net $relaid_nets {
+    set load [lindex [clock_net_loads $net] 0]
+    $load disconnect
+    $load connect $net
+    odb::dbWire_destroy [$net getWire]
+    puts "eco_fix: [$net getName] to be laid again, its branch trimmed in the second pass"
+}
 set trims 0
 foreach root $sram_roots {
-    incr trims [clock_trim_sram $root]
+    if {[lsearch -exact $relaid $root] < 0} {
+        incr trims [clock_trim_sram $root]
+    }
 }
 puts "eco_fix: $trims SRAM clock edits"
 
