@@ -986,3 +986,112 @@ proc clock_net_span {net} {
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     return [expr {$span / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# ----------------------------------------------------------------------------
+# Flop leaf trim on the extracted block
+# ----------------------------------------------------------------------------
+# Called by eco_fix.tcl after the SRAM trim. The ECO's route lays again every
+# clock net whose pins changed, and a level-2 net at the history column's
+# south end came out 0.12 ns slower than in the extraction that the ECO
+# padded on, which left four T_OUT leaves at 2.59 ns against 2.40 +/- 0.15
+# (trial on route-8's route database). A leaf whose flops lie more than
+# clock_leaf_trim from the target, 0.02 ns inside the band's edge, loses or
+# gains one padding stage in front of it, where the net that changes is the
+# leaf's own: the padding buffer on the net above (the first of its
+# padding) stays. The stage is taken only where every flop of the leaf then
+# lies nearer the target than before and inside the band. The guard keeps
+# the trim to leaves at the band's edge: each stage moves its flops' clock,
+# and the ECO's timing repair lies behind.
+set clock_leaf_trim 0.13
+
+# Padding buffers in front of a leaf driver, nearest first, as far up as each
+# one's net feeds it alone.
+proc clock_pads_above {leaf} {
+    set found {}
+    set net [[$leaf findITerm A] getNet]
+    while 1 {
+        set driver [[$net getFirstOutput] getInst]
+        if {![clock_is_pad $driver] || [llength [clock_net_loads $net]] != 1} {
+            break
+        }
+        lappend found $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $found
+}
+
+# Earliest and latest flop arrival of a leaf, or nothing for an SRAM leaf.
+proc clock_leaf_span {leaf} {
+    set values {}
+    foreach iterm [clock_loads $leaf] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return {}
+        }
+        lappend values [clock_arrival $iterm]
+    }
+    if {![llength $values]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc clock_leaves_out {roots} {
+    global clock_flop_latency clock_leaf_trim
+    set found {}
+    foreach root $roots {
+        foreach leaf [clock_leaves $root] {
+            set span [clock_leaf_span $leaf]
+            if {[llength $span] && ([lindex $span 1] > $clock_flop_latency + $clock_leaf_trim
+                                    || [lindex $span 0] < $clock_flop_latency - $clock_leaf_trim)} {
+                lappend found $leaf
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_trim_leaves {roots} {
+    global clock_flop_latency clock_leaf_window clock_trimmed
+    set edits 0
+    foreach leaf [clock_leaves_out $roots] {
+        lassign [clock_leaf_span $leaf] early late
+        set pads [clock_pads_above $leaf]
+        set error [expr {max(abs($late - $clock_flop_latency), abs($early - $clock_flop_latency))}]
+        set best ""
+        if {$late - $clock_flop_latency > $clock_flop_latency - $early} {
+            foreach pad [lrange $pads 0 end-1] {
+                set saving [clock_stage_delay $pad]
+                set after [expr {max(abs($late - $saving - $clock_flop_latency),
+                                     abs($early - $saving - $clock_flop_latency))}]
+                if {$after < $error && $after <= $clock_leaf_window} {
+                    set error $after
+                    set best [list remove $pad $saving]
+                }
+            }
+        } elseif {[llength $pads] > 0} {
+            set stage [clock_stage_delay [lindex $pads 0]]
+            set after [expr {max(abs($late + $stage - $clock_flop_latency),
+                                 abs($early + $stage - $clock_flop_latency))}]
+            if {$after < $error && $after <= $clock_leaf_window} {
+                set best [list add [lindex $pads 0] $stage]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock_trim: leaf %s at %.3f to %.3f ns, no stage brings it nearer" [$leaf getName] $early $late]
+            continue
+        }
+        lassign $best action pad stage
+        if {$action eq "remove"} {
+            puts [format "clock_trim: leaf %s at %.3f to %.3f ns, stage %s of %.3f ns taken out" [$leaf getName] \
+                $early $late [$pad getName] $stage]
+            clock_remove_pad $pad
+        } else {
+            set new [clock_pad_output $pad trim_pad]
+            lappend clock_trimmed [$new getName]
+            puts [format "clock_trim: leaf %s at %.3f to %.3f ns, a stage of about %.3f ns added" [$leaf getName] \
+                $early $late $stage]
+        }
+        incr edits
+    }
+    return $edits
+}

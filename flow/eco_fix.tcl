@@ -97,12 +97,23 @@ foreach corner $corners {
     set clock_spef($corner) $build_dir/${fix_input}_$corner.spef
 }
 set sram_roots {}
+set tree_roots {}
 foreach region [dict keys $clock_tap_latency] {
     set root [$block findInst clk_core_${region}_sram_buf]
     if {$root ne "NULL"} {
         lappend sram_roots $root
     }
+    set arm [$block findInst clk_core_${region}_feed0_buf]
+    if {$arm eq "NULL"} {
+        error "eco_fix: arm of region $region not found"
+    }
+    lappend tree_roots $arm
 }
+set cfg_root [$block findInst clk_cfg_tree_buf]
+if {$cfg_root eq "NULL"} {
+    error "eco_fix: clk_cfg tree not found"
+}
+lappend tree_roots $cfg_root
 clock_update
 set trim_needed 0
 foreach root $sram_roots {
@@ -138,6 +149,12 @@ foreach root $sram_roots {
             set trim_needed 1
         }
     }
+}
+
+set leaves_out [llength [clock_leaves_out $tree_roots]]
+puts "eco_fix: $leaves_out flop leaves more than $clock_leaf_trim ns from $clock_flop_latency ns"
+if {$leaves_out > 0} {
+    set trim_needed 1
 }
 
 if {[llength $nets] == 0 && !$trim_needed} {
@@ -202,6 +219,7 @@ foreach root $sram_roots {
     }
 }
 puts "eco_fix: $trims SRAM clock edits"
+puts "eco_fix: [clock_trim_leaves $tree_roots] flop leaf edits"
 
 # Only the new and resized buffers move.
 set locked {}
