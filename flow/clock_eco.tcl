@@ -827,6 +827,24 @@ proc clock_stage_delay {cell} {
 proc clock_trim_sram {root} {
     global db clock_trim_tolerance clock_trim_masters clock_trim_slew clock_trimmed clock_pad_buffer
     set firsts [clock_sram_firsts $root]
+
+    # A pin's driver keeps the master of its chain's first buffer.
+    set edits 0
+    foreach first $firsts {
+        set chain [clock_chain_below $first]
+        if {[llength $chain] == 0} {
+            continue
+        }
+        set driver [lindex $chain end]
+        if {[clock_is_pad $driver] && [$driver getMaster] ne [$first getMaster]} {
+            puts [format "clock_trim: %s drives its pin, resized from %s to %s" [$driver getName] \
+                [[$driver getMaster] getName] [[$first getMaster] getName]]
+            $driver swapMaster [$first getMaster]
+            lappend clock_trimmed [$driver getName]
+            incr edits
+        }
+    }
+    clock_update
     set report [lmap first $firsts {format %+.3f [clock_chain_error $first]}]
     puts [format "clock_trim: %s, pins %s ns from target, slew up to %.0f ps" [$root getName] [join $report " "] \
         [expr {[clock_branch_slew $root] * 1e3}]]
@@ -860,10 +878,20 @@ proc clock_trim_sram {root} {
                 continue
             }
         } else {
+            # The padding stages above the pin's driver come out first. The
+            # driver comes out only as the chain's one stage, which leaves
+            # the first buffer, of the same master, driving the pin: taken
+            # out from a longer chain, it left a buf_2 on the pin's channel
+            # wire (502 ps of slew in run route-9's ECO fix stage).
             set left $error
             set chosen {}
             set removable {}
-            foreach cell $chain {
+            if {[llength $chain] == 1} {
+                set candidates $chain
+            } else {
+                set candidates [lrange $chain 0 end-1]
+            }
+            foreach cell $candidates {
                 if {[clock_is_pad $cell]} {
                     lappend removable [list $cell [clock_stage_delay $cell]]
                 }
@@ -884,7 +912,6 @@ proc clock_trim_sram {root} {
     }
 
     # Sizes, one buffer at a time, while one brings the pin nearer.
-    set edits 0
     foreach first $sized {
         for {set step 0} {$step < 3} {incr step} {
             set error [clock_chain_error $first]
