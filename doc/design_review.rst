@@ -25,28 +25,28 @@ DR-4   high      A reset of one side alone broke the output framing or       Bot
                                                                                                                                          clk_fec edge 0 to 5 after the write);
                                                                                                                                          sign-off crossings
 DR-5   high      60 um channels and columns narrower than the macros         70 um channel per macro, column sizes from the LEF          placement and global route without overflow
-                 overflowed                                                                                                              (route-8); floorplan check of macros,
+                 overflowed                                                                                                              (route-10); floorplan check of macros,
                                                                                                                                          keep-outs and channel cells in CI on the
                                                                                                                                          placed block and in make signoff on the final
                                                                                                                                          one
 DR-6   high      SRAM read 5.6 ns with derate, hold 0.84 to 0.96 ns          A_DOUT registered in the channel, macros clocked 0.3 ns     setup and hold on SRAM pins after routing:
-                                                                             early                                                       route-8, each read register under its pin in
-                                                                                                                                         the channel, meets setup (+0.35 ns slow) and
-                                                                                                                                         hold at the SRAM write pins (+0.07 ns fast)
-DR-7   medium    Registers clocked at the taps gave 0.9 ns of skew           Ungated branches balanced to the leaf latency               trunk report of route-8: ungated leaves 2.29
-                                                                                                                                         to 2.45 ns, gated 2.29 to 2.49 ns (slow); skew
-                                                                                                                                         0.48 ns
-DR-8   medium    T_OUT at the history mouths left output leaves at 2.75 ns   T_OUT at the history and output corner                      trunk report of route-8: T_OUT flop leaves
-                                                                                                                                         2.31 to 2.49 ns (slow), inside the band
-DR-9   medium    scan_clk reached clk_fec 1.5 ns before clk_core leaves      clk_cfg enters beside clk_core, scan_clk reaches the        trunk report of route-8 in scan_shift: clk_fec
-                                                                             clk_fec mux over a matched branch                           leaves 2.39 to 2.40 ns within clk_core 2.30 to
-                                                                                                                                         2.78 ns (slow); scan shift simulation, 8 of 8
+                                                                             early                                                       route-10, each read register under its pin in
+                                                                                                                                         the channel, meets setup (+0.37 ns slow) and
+                                                                                                                                         hold at the SRAM write pins (+0.03 ns fast)
+DR-7   medium    Registers clocked at the taps gave 0.9 ns of skew           Ungated branches balanced to the leaf latency               trunk report of route-10: ungated leaves 2.31
+                                                                                                                                         to 2.45 ns, gated 2.28 to 2.52 ns (slow); skew
+                                                                                                                                         0.46 ns
+DR-8   medium    T_OUT at the history mouths left output leaves at 2.75 ns   T_OUT at the history and output corner                      trunk report of route-10: T_OUT flop leaves
+                                                                                                                                         2.33 to 2.52 ns (slow), inside the band
+DR-9   medium    scan_clk reached clk_fec 1.5 ns before clk_core leaves      clk_cfg enters beside clk_core, scan_clk reaches the        route-10 trunk report in scan_shift: clk_fec
+                                                                             clk_fec mux over a matched branch                           leaves 2.40 to 2.42 ns within clk_core 2.36 to
+                                                                                                                                         2.82 ns (slow); scan shift simulation, 8 of 8
 DR-10  medium    Counters in clk_cfg missed one-cycle clk_core events        Counters in always-on clk_core logic, read over the timed   bench ``counters``, ``edges``
                                                                              path
 DR-11  medium    Cell area under-estimated at 0.50 mm2                       Estimate 0.55 mm2, outline replaced by the first synthesis  first synthesis count, utilization check
 DR-12  medium    N = 3 cannot reach 16/3 cycles a step                       None in hardware. N = 3 takes 6 cycles, as the parameter    specification, section 4
                                                                              table states
-DR-13  low       Early port registers gain nothing, port budgets count       Port registers at the mean on their own ungated branch      sign-off clocks item on route-8, passed
+DR-13  low       Early port registers gain nothing, port budgets count       Port registers at the mean on their own ungated branch      sign-off clocks item on route-10, passed
                  from the mean arrival                                                                                                   (clk_core port registers within 0.09 ns of
                                                                                                                                          their mean)
 =====  ========  ==========================================================  ==========================================================  ==============================================

@@ -14,8 +14,9 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The measured figures in this document come from run route-8, which is signed off (SIGNOFF PASS, one ``make signoff`` in a
-clean clone at commit 68aae6b; see the README).
+The measured figures in this document come from run route-10, which is signed off (SIGNOFF PASS, one ``make signoff`` in a
+clean clone at commit d12e5a3; see the README), except where a section names run route-8 (commit 68aae6b, release 1.2),
+whose stages up to the ECO run the same files.
 
 2. Pins
 =======
@@ -91,19 +92,19 @@ in each row is the latency that the top counts at the block's clock pin when it 
 =========  ==========  ======  ===================  ===================  ==========
 Clock      Mode        Corner  Earliest sink (ns)   Insertion (ns)       Skew (ns)
 =========  ==========  ======  ===================  ===================  ==========
-clk_core   func        slow    2.01                 2.49                 0.48
-clk_core   func        fast    0.85                 1.10                 0.25
-clk_cfg    func        slow    2.44                 2.45                 0.01
+clk_core   func        slow    2.06                 2.52                 0.46
+clk_core   func        fast    0.88                 1.13                 0.25
+clk_cfg    func        slow    2.43                 2.44                 0.01
 clk_cfg    func        fast    1.04                 1.05                 0.01
-clk_fec    func        slow    1.72                 1.73                 0.01
+clk_fec    func        slow    1.73                 1.74                 0.01
 clk_fec    func        fast    0.71                 0.72                 0.01
-scan_clk   scan_shift  slow    2.30                 2.78                 0.48
-scan_clk   scan_shift  fast    0.96                 1.21                 0.25
+scan_clk   scan_shift  slow    2.36                 2.82                 0.46
+scan_clk   scan_shift  fast    0.98                 1.24                 0.25
 =========  ==========  ======  ===================  ===================  ==========
 
-Every clock meets the 3.0 ns insertion and 0.6 ns skew targets at both corners. scan_clk has the largest insertion, 2.78 ns
-in scan_shift at the slow corner, because it reaches the trees through the scan clock mux. The history SRAM clock pins reach
-2.36 ns, 0.16 ns past their planned band of specification section 7.3, which is open in the README.
+Every clock meets the 3.0 ns insertion and 0.6 ns skew targets at both corners, and every flop and SRAM clock pin lies in
+its band of specification section 7.3 (trunk report of run route-10). scan_clk has the largest insertion, 2.82 ns in
+scan_shift at the slow corner, because it reaches the trees through the scan clock mux.
 
 4. Resets
 =========
@@ -211,11 +212,11 @@ straps that belongs to the chip's share. The shares are listed below.
 Rail    Total limit   Block share           Left for the chip grid to the straps
 ======  ============  ====================  =====================================
 VDD     2.0%          0.13%                 1.87%
-VSS     2.0%          0.14%                 1.86%
+VSS     2.0%          0.21%                 1.79%
 ======  ============  ====================  =====================================
 
 The sustained workload draws 74.0 mW at the typical corner, or 61.7 mA at 1.20 V. DC electromigration is checked inside the
-block, and the worst segment carries 25% of its limit.
+block, and the worst segment carries 24% of its limit.
 
 7. Test
 =======
@@ -288,9 +289,9 @@ counted in either figure. The measured powers are listed below.
 ==========================  ===============
 Figure                      Value
 ==========================  ===============
-Sustained workload          74.78 mW
-No burst pending            5.51 mW
-Idle ratio                  7.37%
+Sustained workload          74.68 mW
+No burst pending            5.62 mW
+Idle ratio                  7.52%
 Pins annotated              100%
 ==========================  ===============
 

@@ -488,13 +488,40 @@ clk_fec skew                               0.010 ns         0.008 ns         0.6
 =========================================  ===============  ===============  ===============
 
 Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, every flop leaf inside
-its band, and every figure above within its limit. One fault is left: the six history SRAM clock pins come 2.160 to
-2.364 ns against 2.10 +/- 0.10 ns. They hang on one root buffer at the history column's south-west corner, whose net runs
-1 mm up the column's west side to the six mouth buffers, and the ECO's clock balance judges them against the flop window of
+its band, and every figure above within its limit. One fault was left: the six history SRAM clock pins came 2.160 to
+2.364 ns against 2.10 +/- 0.10 ns. They hung on one root buffer at the history column's south-west corner, whose net runs
+1 mm up the column's west side to the six mouth buffers, and the ECO's clock balance judged them against the flop window of
 0.15 ns rather than their own 0.10 ns. Resizing two buffers on that path in a last ECO stage moved the pins in the ECO's
 own estimate, but on run route-8c, once their nets were routed again, one pin read 1.911 ns and the skew 0.645 ns
-(runs/route-8.rst, section 5), so the resizing was taken out. The miss is listed as open. The next step is in the ECO's
-clock balance: the plan's SRAM band, and a measurement on the rerouted wires before a change is kept.
+(runs/route-8.rst, section 5), so the resizing was taken out.
+
+Run route-10, the run that is signed off (one ``make signoff`` from a clean clone at commit d12e5a3; trunk report of
+``make own-checks`` on sign-off's extraction, 5% derate), balances each SRAM branch on its own in the ECO against the SRAM
+band, hangs the SRAM chains on a spine of nets of at most 450 um (the leaf span bound above), and trims the SRAM clock
+pins, and any flop leaf at its band's edge, in two passes of the ECO fix stage on extractions (runs/route-10.rst). The tree
+builder is unchanged:
+
+=====  ========  ========  ===============  ===============  ===============  ===============
+Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
+=====  ========  ========  ===============  ===============  ===============  ===============
+T_IN   1.08 ns   0.46 ns   2.35 to 2.51 ns  none             1.00 to 1.07 ns  none
+T_BUF  1.15 ns   0.50 ns   2.31 to 2.46 ns  2.12 to 2.14 ns  0.98 to 1.07 ns  0.91 to 0.92 ns
+T_TRL  0.78 ns   0.34 ns   2.28 to 2.50 ns  none             0.95 to 1.06 ns  none
+T_OUT  0.79 ns   0.34 ns   2.33 to 2.52 ns  2.06 to 2.15 ns  1.00 to 1.13 ns  0.88 to 0.94 ns
+=====  ========  ========  ===============  ===============  ===============  ===============
+
+=========================================  ===============  ===============  ===============
+Figure                                     Slow corner      Fast corner      Limit
+=========================================  ===============  ===============  ===============
+clk_core skew, flops and SRAM clock pins   0.462 ns         0.251 ns         0.6 ns
+clk_core insertion                         2.523 ns         1.126 ns         3.0 ns
+clk_cfg leaves against the clk_core mean   0.033 ns         0.022 ns         0.3 ns
+scan_clk skew in scan_shift                0.462 ns         0.250 ns         0.6 ns
+clk_fec skew                               0.012 ns         0.009 ns         0.6 ns
+=========================================  ===============  ===============  ===============
+
+Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, and every flop leaf
+and SRAM clock pin inside its band: the trunk report passes in func and scan_shift. The plan did not move.
 
 7.4 Modes
 ---------

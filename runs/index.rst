@@ -40,6 +40,8 @@ route-8a   7c11940   ECO, stopped    -0.29     -5.69      -0.02      0          
 route-8b   f10d22c   ECO, stopped    -0.35     -0.35      -0.13      0           0      n/a
 route-8c   0d1992d   sign-off        +0.183    0.00       +0.051     0           0      1.949
 route-8    68aae6b   SIGNOFF PASS    +0.346    0.00       +0.052     0           0      1.952
+route-9    53b6fc1   ECO fix, stop   +0.21     0.00       +0.03      0           n/a    n/a
+route-10   d12e5a3   SIGNOFF PASS    +0.367    0.00       +0.029     0           0      1.947
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -60,12 +62,16 @@ was signed off first (release 1.0): the channel-aware clock trees from route-5's
 its row gives the commit of its sign-off run. runs/route-7.rst records the run behind release 1.1: one
 uninterrupted ``make signoff`` from a clean clone, whose figures equal route-6's. Its section 4 records eco-4, the ECO that
 took the padding out in front of T_OUT's late leaves, run from the ECO on in a scratch copy of route-6's routed database with
-the scripts of dd8eb1f: the trunk report passed, sign-off failed on setup and clock-pin slew, and the change was reverted. runs/route-8.rst records the run that is signed off now (release 1.2): the SRAM
+the scripts of dd8eb1f: the trunk report passed, sign-off failed on setup and clock-pin slew, and the change was reverted. runs/route-8.rst records the run behind release 1.2: the SRAM
 channels kept to their own cells, leaf clusters bounded by span, and a last ECO stage for slew misses, in one uninterrupted
 ``make signoff`` from a clean clone. Its section 5 records three runs on the way, each from a clean clone: route-8a and
 route-8b, stopped in the ECO (their rows give the route stage's extracted timing), and route-8c, which ended on one slew
 miss; its row gives sign-off's figures of that run, and its resumed sign-off with a first version of the last ECO stage
-(commit 99c0a2f) passed sign-off but broke the trunk's skew.
+(commit 99c0a2f) passed sign-off but broke the trunk's skew. runs/route-10.rst records the run that is signed off now
+(release 1.3): the ECO balances the SRAM branches on their own against the SRAM band, on a spine of short nets, and the
+ECO fix stage trims the SRAM clock pins and any flop leaf at the band's edge in two passes on extractions. Every own check
+passed in that run. Its section 3 records the trials on route-8's route database and route-9, a clean run stopped in its
+ECO fix stage (its row gives the route stage's extracted timing).
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of

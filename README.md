@@ -8,26 +8,27 @@ Survivor history goes to six 256x64 SRAMs. The output stage traces the winning p
 and sends soft I/Q with hard decisions through an asynchronous FIFO to the decoder. An AXI4-Lite register file holds the loop
 gain and step cost and reads the counters.
 
-The block is **signed off**: run `route-8`, one uninterrupted `make signoff` in a clean clone at commit 68aae6b (1 h 27 min
+The block is **signed off**: run `route-10`, one uninterrupted `make signoff` in a clean clone at commit d12e5a3 (1 h 33 min
 on eight threads), took the full-size block (65,393 synthesized cells, ten SRAMs) from synthesis through the planned clock
-trunk, routing, a two-pass ECO, a last slew fix and GDS, and `signoff run --record` on it ended **SIGNOFF PASS** with 28
-checks passing, among them slack, clocks, electrical, antenna, drc, lvs, ir, power, equiv, gatesim and crossings, in both
-modes at every corner. Setup has 0.346 ns to spare at the slow corner and hold 0.052 ns at the fast. The SRAM channels hold
-only their own cells, and setup reads +0.343 ns on the ECO's database before its antenna rounds as well. One of the project's
-own checks is open: the trunk report finds the history SRAM clock pins 0.164 ns past their planned band (below and in
-`signoff/pending`).
+trunk, routing, a two-pass ECO, a two-pass ECO fix stage and GDS, and `signoff run --record` on it ended **SIGNOFF PASS**
+with 28 checks passing, among them slack, clocks, electrical, antenna, drc, lvs, ir, power, equiv, gatesim and crossings, in
+both modes at every corner. Setup has 0.367 ns to spare at the slow corner, also on the ECO's database before its antenna
+rounds, and hold 0.029 ns at the fast. Every one of the project's own checks passed in the same run, the trunk report
+against the clock plan among them: the history SRAM clock pins, 0.164 ns past their band in release 1.2, now lie at 2.061
+to 2.149 ns against 2.10 +/- 0.10 ns.
 
 ![Placed cells of natoma_bdm by region, with the clk_core trunk](runs/natoma_bdm_layout.png)
 
-The picture (run `route-8`, `make picture`) shows the burst buffer column at the north-west and the history column at the
+The picture (run `route-10`, `make picture`) shows the burst buffer column at the north-west and the history column at the
 north-east, each macro over its own 70 um channel, which holds only the macro's read registers, pin drivers and the cells
 that serve them, and the cells coloured by region (input, burst buffers, trellis, history, output, registers). The clk_core
 spine runs in black from the south pin, and the heads of the regional trees are drawn in grey.
 
 ## Targets and results
 
-Unless the run column says otherwise, the figures come from run `route-8`, one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone at commit 68aae6b (runs/route-8.rst). Runs are listed in `runs/index.rst`, and
+Unless the run column says otherwise, the figures come from run `route-10`, one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a clean clone at commit d12e5a3 (runs/route-10.rst). The utilization row was not read again on
+route-10, whose stages up to the ECO run the same files as route-8's. Runs are listed in `runs/index.rst`, and
 sign-off's figures of that run are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
@@ -35,57 +36,57 @@ sign-off's figures of that run are in `runs/signoff.csv`.
 | Sustained rate, 512-symbol bursts | >= 16.5 Msymbol/s (N = 2, one symbol per 8 cycles) | 16.63 Msymbol/s | bench `workload` |
 | Mixed lengths (bench mixed case) | stated in specification 5.3 | 13.57 Msymbol/s (model 13.57) | bench `mixed` |
 | ACS units | 2 to 4 accepted, nearest the planned size | 2 | specification section 1 |
-| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `route-8` sign-off |
-| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-8` |
+| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `route-10` sign-off |
+| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-10` |
 | Utilization over the core (cells and macros) | | 58.6% | `route-8` sign-off placement |
 | Testbench runs | 12 pass | 12 pass | signoff `bench` |
 | Mutants | 26/30 and 14/20 | 29/30 and 18/20 (3 survivors listed) | signoff `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
-| Global-route overflow | 0 | 0 | `route-8` |
-| Detailed-route violations | 0 | 0 | `route-8` route, ECO and slew fix |
-| DRC (main rules), LVS | clean | clean | `route-8` sign-off |
-| Antenna | no net over the ratio | 0 nets over | `route-8` sign-off |
-| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.346 ns (+0.343 ns before the ECO's antenna rounds) | `route-8` sign-off, `make slack-pre-antenna` |
-| Hold, func, every corner | >= 0 | +0.067 ns | `route-8` sign-off |
-| Hold, scan_shift, every corner | >= 0 | +0.052 ns | `route-8` sign-off |
-| Slew and capacitance (Liberty) | none over | none over | `route-8` sign-off |
-| Clock-pin slew at typical | <= 150 ps | 97.0 ps (route-7: 146.6 ps) | `route-8` sign-off |
-| Port register skew, clk_core | <= 0.5 ns | 0.093 ns | `route-8` sign-off |
-| clk_core insertion delay | <= 3.0 ns | 2.491 ns slow, 1.101 ns fast | `route-8` trunk report |
-| clk_core skew over all regions | <= 0.6 ns | 0.482 ns slow, 0.249 ns fast | `route-8` trunk report |
-| scan_clk skew in scan_shift | <= 0.6 ns | 0.482 ns slow, 0.249 ns fast | `route-8` trunk report |
-| Built trunk against its plan | taps and leaves as in specification 7.3 | 1 fault: history SRAM clock pins 2.160 to 2.364 ns against 2.10 +/- 0.10 (open); every flop leaf in its band | `route-8` trunk report |
-| clk_cfg against the clk_core leaves | within 0.3 ns | 0.051 ns slow, 0.028 ns fast | `route-8` trunk report |
-| Static IR drop | <= 2% per rail | 0.14% on the worst rail | `route-8` sign-off |
-| Power, sustained workload (typical) | | 74.0 mW | `route-8` sign-off |
-| Idle ratio | <= 15% | 7.45% (idle 5.56 mW, workload 74.69 mW, 100% of pins annotated) | `route-8` own check |
-| DC electromigration, IR (own check) | limits met | pass: drop 0.133% VDD, 0.138% VSS, worst current 25% of its limit | `route-8` own check |
-| Scan shift through every chain | 8 chains | 8 of 8 | `route-8` own check |
-| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-8` own check |
-| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database (route-7: 744) | `route-8` floorplan check |
-| Detoured signal nets after the route stage | | 25 over 2.5 times their half-perimeter and 400 um, 9 with a pin in a channel (route-7: 89 and 83) | `route-8` `make detour-report` |
-| Clock-pin slew, slow and fast corners | | 144.3 ps slow, 73.8 ps fast (route-7: 186.2 and 122.4 ps) | `route-8` `make clock-slew` |
-| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-8` own check |
-| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-8` `make check-views` |
+| Global-route overflow | 0 | 0 (global route stops on any overflow) | `route-10` |
+| Detailed-route violations | 0 | 0 | `route-10` route, ECO and slew fix |
+| DRC (main rules), LVS | clean | clean | `route-10` sign-off |
+| Antenna | no net over the ratio | 0 nets over | `route-10` sign-off |
+| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.367 ns (+0.367 ns before the ECO's antenna rounds) | `route-10` sign-off, `make slack-pre-antenna` |
+| Hold, func, every corner | >= 0 | +0.029 ns | `route-10` sign-off |
+| Hold, scan_shift, every corner | >= 0 | +0.029 ns | `route-10` sign-off |
+| Slew and capacitance (Liberty) | none over | none over | `route-10` sign-off |
+| Clock-pin slew at typical | <= 150 ps | 93.1 ps (route-7: 146.6 ps, route-8: 97.0 ps) | `route-10` sign-off |
+| Port register skew, clk_core | <= 0.5 ns | 0.087 ns | `route-10` sign-off |
+| clk_core insertion delay | <= 3.0 ns | 2.523 ns slow, 1.126 ns fast | `route-10` trunk report |
+| clk_core skew over all regions | <= 0.6 ns | 0.462 ns slow, 0.251 ns fast | `route-10` trunk report |
+| scan_clk skew in scan_shift | <= 0.6 ns | 0.462 ns slow, 0.250 ns fast | `route-10` trunk report |
+| Built trunk against its plan | taps and leaves as in specification 7.3 | pass in func and scan_shift: flop leaves 2.279 to 2.523 ns, SRAM clock pins 2.061 to 2.149 ns (route-8: 2.160 to 2.364 ns) | `route-10` trunk report |
+| clk_cfg against the clk_core leaves | within 0.3 ns | 0.033 ns slow, 0.022 ns fast | `route-10` trunk report |
+| Static IR drop | <= 2% per rail | 0.215% on the worst rail (VSS) | `route-10` sign-off |
+| Power, sustained workload (typical) | | 74.0 mW | `route-10` sign-off |
+| Idle ratio | <= 15% | 7.52% (idle 5.62 mW, workload 74.68 mW, 100% of pins annotated) | `route-10` own check |
+| DC electromigration, IR (own check) | limits met | pass: drop 0.132% VDD, 0.215% VSS, worst current 24% of its limit | `route-10` own check |
+| Scan shift through every chain | 8 chains | 8 of 8 | `route-10` own check |
+| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-10` own check |
+| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database (route-7: 744) | `route-10` floorplan check |
+| Detoured signal nets after the route stage | | 11 over 2.5 times their half-perimeter and 400 um, 9 with a pin in a channel (route-7: 89 and 83, route-8: 25 and 9) | `route-10` `make detour-report` |
+| Clock-pin slew, own report with the SRAM clock pins, every corner | | 155.2 ps slow, 99.9 ps typical, 68.6 ps fast, at a history SRAM clock pin (route-8: 144.3, 100.1, 73.8 ps) | `route-10` `make clock-slew` |
+| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-10` own check |
+| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-10` `make check-views` |
 
 ## Status
 
 `make signoff` chains every stage, the `signoff` command, the project's own checks and the view checks, and runs the own
 checks whatever the verdict. It then runs sign-off's slack check on the ECO's database from before its antenna rounds, the
-detour report of the route stage and the clock-pin slew report at each corner. Run `route-8` was one such invocation in a
-clean clone with an empty build folder, started once (1 h 27 min wall clock, 7.3 GB at most); it ended with make's status 2
-only because the trunk check, listed below, failed. Its sign-off figures are in `runs/signoff.csv`, written by
+detour report of the route stage and the clock-pin slew report at each corner. Run `route-10` was one such invocation in
+a clean clone with an empty build folder, started once (1 h 33 min wall clock), and it ended with make's status 0: sign-off,
+every own check and every view check passed. Its sign-off figures are in `runs/signoff.csv`, written by
 `signoff run --record` on that database.
 
-Changes since route-7 (runs/route-8.rst):
+Changes since route-8 (runs/route-10.rst), all in the ECO and the ECO fix stage:
 
-- Every cell that an SRAM channel does not need is kept out of it from placement to the ECO. It is moved out of the macro
-  column before each legalization, and an exclusive region per channel keeps it out. The floorplan check refuses a placed
-  or final database with such a cell (route-7's final database had 744).
-- The tree builder bounds each leaf cluster by a span of 450 um, derived in specification 7.3.
-- The ECO takes the padding out in front of a late leaf driver again, and a last ECO stage buffers any net left over the
-  Liberty slew limit.
-- Three runs on the way (route-8a to route-8c) are recorded with route-8.
+- The ECO balances each SRAM branch on its own against the SRAM band of specification 7.3 (2.10 +/- 0.10 ns), not the flop
+  window. It takes the branch's padding out, hangs the SRAM chains on a spine of nets of at most 450 um, and pads each
+  chain below its first buffer, so that the spine's nets keep their pins.
+- The ECO fix stage runs in two passes, each on the extraction of the database before it. Each trims every SRAM clock pin
+  more than 0.05 ns from 2.10 ns, and any flop leaf more than 0.13 ns from 2.40 ns, on that pin's or leaf's own nets only;
+  the first pass lays again a spine net routed over 1.25 times its span.
+- Trials on route-8's route database, and route-9, a clean run stopped in its ECO fix stage, are recorded with route-10.
 
 The project's own checks are the scan shift simulation, the four-state reset check, the trunk report against specification
 section 7.3, the idle-power ratio, the IR and current-density check, the TopMetal2 check and the floorplan check on the final
@@ -95,30 +96,35 @@ the floorplan check in CI. The hand-off views are checked by reading each back (
 
 ## Release
 
-**Release 1.2.** `signoff run signoff/natoma_bdm.toml --release` was run on the database of run `route-8` that
-`make signoff` built from a clean clone, with the checkout at commit 68aae6b, and ended:
+**Release 1.3.** `signoff run signoff/natoma_bdm.toml --release` was run on the database of run `route-10` that
+`make signoff` built from a clean clone, with the checkout at commit d12e5a3, and ended:
 
     SIGNOFF PASS natoma_bdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Release 1.2 replaces release 1.1 (run `route-7`, commit 036802b). The hand-off views (`make views`) are built from route-8's
-database and each is read back by `make check-views`. The one open item of the project's own checks (the SRAM clock band
-below) is a deviation from the block's own clock plan, with every clock limit of the requirements and of sign-off met.
+Release 1.3 replaces release 1.2 (run `route-8`, commit 68aae6b), whose history SRAM clock pins missed their band. The
+hand-off views (`make views`) are built from route-10's database and each is read back by `make check-views`. No item of
+sign-off or of the project's own checks is open, and the pending list (`signoff/pending`) is gone.
 
 ## Known weaknesses
 
-Open from route-8, also in `signoff/pending` (a row of the project's own, outside sign-off's checks):
+Narrow margins on route-10: hold has 0.029 ns at the fast corner, in func and scan_shift alike, from buffers[0]'s write
+address register to its SRAM's A_ADDR[4] (route-8: 0.052 ns at an output port). The burst buffer SRAM clocks now come at
+2.12 to 2.14 ns, nearer their planned 2.10 ns than route-8's 2.01 to 2.05 ns, and the ECO's hold repair ran before the ECO
+fix stage added their last stage. The worst clock-pin slew that the own report finds, with the SRAM clock pins included, is
+155.2 ps at the slow corner and 99.9 ps at typical, at a history SRAM clock pin (sign-off judges typical only, 93.1 ps over
+the flops).
 
-| Item | Figure | Cause |
-|---|---|---|
-| Trunk against its plan | the six history SRAM clock pins 2.160 to 2.364 ns against 2.10 +/- 0.10 ns; every flop leaf and every other figure of specification 7.3 within its limit | the pins hang on one root buffer at the history column's south-west corner whose net runs 1 mm up the column, and the ECO's clock balance judges SRAM pins against the flop window of 0.15 ns instead of their own 0.10 ns; resizing that path in a last ECO stage (route-8c) moved them the other way once rerouted (1.911 ns, skew 0.645 ns) and was taken out. The next step is the ECO's clock balance with the plan's SRAM band, measured on the rerouted wires. This is the first of the attempts that count from the compact leaf clusters; route-7's T_OUT flop miss is closed |
+The ECO's timer reads its new clock nets with no wire, so the ECO pads the SRAM chains on early readings and the ECO fix
+stage corrects them on extractions; its second pass's edits are not measured again before the trunk report. In route-10 the
+history spine's first net came out at 905 um for a span of 605 um and again at 909 um when laid again. The stages up to the
+route do not repeat exactly between runs of the same files at the fixed thread count (global route TNS -13.78, -14.37 and
+-17.05 ns in route-8, route-9 and route-10).
 
-Narrow margins on route-8: hold has 0.052 ns at the fast corner in scan_shift (an output port) and 0.067 ns in func. The
-route stage leaves 25 signal nets over 2.5 times their half-perimeter and 400 um (route-7: 89). Nine have a pin in a channel:
-scan enable and scan data nets that reach the read registers of two channels, read register outputs whose loads lie across
-the column, and an inverter that feeds a fanout buffer in a channel. Most of the others are short nets in the strip west of
-the history column, where the mouth cells and the cells moved out of the channels stand (runs/route-8.rst, section 2).
-Buffers that serve only a channel's own cells count as the channel's cells, which widens the plan's list (read register, tie
-cells, hold buffers); moving them out piled them beside and below the history column in route-8a and route-8b.
+The route stage leaves 11 signal nets over 2.5 times their half-perimeter and 400 um (route-7: 89, route-8: 25). Nine have a
+pin in a channel: six read register outputs of history macros 4 and 5 whose loads lie across the column, and three nets
+driven by repair buffers (wire28972, wire29174, wire29814). Buffers that serve only a channel's own cells count as the channel's cells, which widens
+the plan's list (read register, tie cells, hold buffers); moving them out piled them beside and below the history column
+in route-8a and route-8b.
 
 The last mutant draw left three mutants alive, none with an effect at a port:
 
