@@ -149,6 +149,20 @@ IR drop, worst rail                                0.14%                  0.215%
 Power, workload, typical                           74.0 mW                74.0 mW
 =================================================  =====================  =====================
 
+The detour report lists 11 signal nets over 2.5 times their half-perimeter and over 400 um after the route stage (route-7:
+89, route-8: 25), 9 of them with a cell pin in a channel and none with an SRAM pin:
+
+- six read register outputs of history macros 4 and 5 (u_history.bank_rdata[293], [301], [307], [310], [336], [340],
+  908 to 1,796 um for 281 to 540 um), the class that route-8's record explains (read register outputs whose loads lie
+  across the column);
+- three nets driven by placement repair buffers (net28964, net29166, net29806 from wire28972, wire29174 and wire29814,
+  832 to 1,557 um for 280 to 472 um), each with a cell pin in a channel;
+- u_traceback.u_out_rotate.u_sincos.mirror[3], an xor2_1 with 36 pins (539 um for 207 um), the net that the ECO fix stage
+  buffers for slew in every run, and _003437_, a nand2_2 output (408 um for 161 um).
+
+None of the 11 was analysed again for route-10 beyond this list. The route stage's extraction read setup -0.05 ns and the
+ECO repaired it to +0.367 ns before its antenna rounds, so setup does not rest on a reroute.
+
 Sign-off's clock-pin slew item (5,887 pins) leaves out the SRAM clock pins, which the own report includes; its worst pin at
 typical is u_gate_output.enable_q_reg/CLK (93.1 ps). The own report's worst at every corner is a history SRAM clock pin,
 driven by a chain's buf_8 over its channel wire.

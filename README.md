@@ -121,7 +121,7 @@ route do not repeat exactly between runs of the same files at the fixed thread c
 -17.05 ns in route-8, route-9 and route-10).
 
 The route stage leaves 11 signal nets over 2.5 times their half-perimeter and 400 um (route-7: 89, route-8: 25). Nine have a
-pin in a channel: six read register outputs of history macros 4 and 5 whose loads lie across the column, and three nets
+pin in a channel: six read register outputs of history macros 4 and 5, and three nets
 driven by repair buffers (wire28972, wire29174, wire29814). Buffers that serve only a channel's own cells count as the channel's cells, which widens
 the plan's list (read register, tie cells, hold buffers); moving them out piled them beside and below the history column
 in route-8a and route-8b.
