@@ -7,6 +7,9 @@
 # ----------------------------------------------------------------------------
 set design_name  natoma_bdm
 set build_dir    build/natoma_bdm
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+}
 set report_dir   $build_dir/reports
 file mkdir $report_dir
 
