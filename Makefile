@@ -236,3 +236,4 @@ runs/$(DESIGN)_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco1.mk
