@@ -10,7 +10,10 @@ THREADS  ?= 8
 
 export THREADS
 
-OPENROAD  = openroad -exit -no_init -threads $(THREADS)
+# OpenROAD runs with address randomization off. With it on, the legalizer
+# placed the fenced SRAM channels differently from one run of the same
+# database to the next, so that stages after it did not repeat.
+OPENROAD  = setarch $(shell uname -m) -R openroad -exit -no_init -threads $(THREADS)
 YOSYS     = yosys -q
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
