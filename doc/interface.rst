@@ -79,8 +79,9 @@ Symbol beat                                     derotated and stored, SYMBOLS co
 ==============================================  ====================================================================
 
 The port accepts one beat per cycle within a burst. s_axis_tready is registered and falls only between bursts: after a tlast it
-stays low until the burst has been written to its buffer (about seven cycles) and a buffer is free, so the next frequency beat
-waits at the port. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
+stays low until the burst has been written to its buffer and a buffer is free, so the next frequency beat waits at the port.
+With a buffer free, a frequency beat offered in the cycle after the tlast is taken eight cycles later, and one offered g cycles
+after that (g from 0 to 8) waits 8 - g cycles. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
 discarded as stray beats instead of being taken for a new burst, and a reset between bursts loses nothing.
 
 3. Decoder stream
@@ -101,26 +102,65 @@ cuts a burst of which the decoder has accepted at least one beat but not the las
 4. Registers
 ============
 
-The register map is listed below. Addresses are byte offsets and every register is 32 bits. Unused bits read as zero.
+4.1 Register map
+----------------
 
-======  ===========  ======  ==========  ======================================================================
-Offset  Name         Access  Reset       Function
-======  ===========  ======  ==========  ======================================================================
-0x00    ID           RO      0x4E420100  block identifier
-0x04    LOOP_GAIN    RW      4           [2:0] right shift of the phase error (gain 2^-n)
-0x08    STEP_COST    RW      0x140       [9:0] cost of a jump in total phase (section 3.4 of the specification)
-0x10    BURSTS       RO      0           bursts accepted into a buffer
-0x14    SYMBOLS      RO      0           symbols stored
-0x18    DROPS        RO      0           empty bursts dropped
-0x1C    CUTS         RO      0           overlong bursts cut at 512 symbols
-0x20    STRAYS       RO      0           unmarked beats discarded while waiting for a frequency beat
-======  ===========  ======  ==========  ======================================================================
+The block exists in two revisions, which ID tells apart: release 1.3, and ECO revision 1, which adds STALLS. The register map is
+listed below, with the revisions that hold each row. Addresses are byte offsets and every register is 32 bits. Unused bits read
+as zero.
 
-A write honours wstrb. A write to a read-only or unmapped address, and a read of an unmapped address, answers SLVERR with read
-data 0 and changes nothing. The counters are 32 bits wide, wrap, count in clk_core and clear only with rst_core_n. A write is
-performed at the clk_cfg edge after both its address and its data have been accepted, and its response is offered from that
-edge. A burst takes the loop gain and step cost that the registers hold just before the second clk_core edge after the edge that
-accepts its frequency beat, so a write performed at that edge is not seen.
+======  ===========  ======  ==========  ===========  ========================================================================
+Offset  Name         Access  Reset       Revision     Function
+======  ===========  ======  ==========  ===========  ========================================================================
+0x00    ID           RO      0x4E420100  1.3          block identifier
+0x00    ID           RO      0x4E420101  ECO 1        block identifier, bit 0 set for ECO revision 1
+0x04    LOOP_GAIN    RW      4           both         [2:0] right shift of the phase error (gain 2^-n)
+0x08    STEP_COST    RW      0x140       both         [9:0] cost of a jump in total phase (section 3.4 of the specification)
+0x10    BURSTS       RO      0           both         bursts accepted into a buffer
+0x14    SYMBOLS      RO      0           both         symbols stored
+0x18    DROPS        RO      0           both         empty bursts dropped
+0x1C    CUTS         RO      0           both         overlong bursts cut at 512 symbols
+0x20    STRAYS       RO      0           both         unmarked beats discarded while waiting for a frequency beat
+0x24    STALLS       RO      0           ECO 1        clk_core cycles in which s_axis_tvalid is high and s_axis_tready low
+======  ===========  ======  ==========  ===========  ========================================================================
+
+In release 1.3 offset 0x24 is unmapped and reads as the other unmapped offsets do. A write honours wstrb. A write to a
+read-only or unmapped address, and a read of an unmapped address, answers SLVERR with read data 0 and changes nothing. The
+counters, STALLS included, are 32 bits wide, wrap, count in clk_core and clear only with rst_core_n. A write is performed at
+the clk_cfg edge after both its address and its data have been accepted, and its response is offered from that edge. A burst
+takes the loop gain and step cost that the registers hold just before the second clk_core edge after the edge that accepts its
+frequency beat, so a write performed at that edge is not seen.
+
+4.2 Stall counter
+-----------------
+
+STALLS (ECO revision 1) counts the clk_core cycles that end with s_axis_tvalid high and s_axis_tready low at the rising clk_core
+edge. Each such cycle is registered at that edge and added to the count at the next, so a stall cycle that ends at clk_core edge
+k is in STALLS from edge k + 2 on. A read whose address is accepted at a clk_cfg edge, which is also clk_core edge n, returns
+every stall cycle up to the one that ends at edge n - 2. The stall cycles that end at edges n - 1 and n are counted but not yet
+seen, and a later read returns them.
+
+Cycles in which the core logic is in reset are not counted. With the clk_core edges after the rise of rst_core_n numbered
+r + 1, r + 2 and so on, the core logic is in reset from the fall of the pin to edge r + 2, and the first cycle that can count
+ends at edge r + 3. s_axis_tready rises at edge r + 4, so a beat held on the port through a core reset adds the two stall
+cycles that end at edges r + 3 and r + 4, and is taken at edge r + 5. A read of STALLS during each reset, and in the first
+clk_cfg cycle after the reset ends, returns the values listed below. In the last row both resets fall together and last their
+minimum lengths, so rst_cfg_n rises last.
+
+==================  ==================================================  ================================================================
+Reset               Read of STALLS during the reset                     Read offered in the first clk_cfg cycle after the reset ends
+==================  ==================================================  ================================================================
+rst_core_n alone    answered with OKAY. It returns the count before     accepted at the next clk_cfg edge, r + 1 or r + 2. STALLS returns
+                    the reset if its address is accepted at or before   0, as it does to every read accepted up to edge r + 4. ID returns
+                    the first clk_core edge after the fall, and 0       0x4E420101.
+                    after that.
+rst_cfg_n alone     not accepted. A read not yet answered when the pin  accepted at the fourth clk_cfg edge after the pin rises. STALLS
+                    falls is lost. STALLS keeps counting.               returns the count by the rule above, with every stall cycle of the
+                                                                        reset in it. ID returns 0x4E420101.
+Both together       not accepted, and STALLS clears at the first        accepted at the fourth clk_cfg edge after rst_cfg_n rises. STALLS
+                    clk_core edge after rst_core_n falls.               returns the stall cycles from edge r + 3 of rst_core_n on, by the
+                                                                        rule above. ID returns 0x4E420101.
+==================  ==================================================  ================================================================
 
 5. Shared resources and ordering
 ================================
@@ -134,6 +174,8 @@ A write and a read of one register accepted     the read returns the value befor
 in the same clk_cfg cycle
 A counter read while it counts                  the value at the clk_cfg edge that accepts the read address,
                                                 which holds every event up to the previous clk_core edge
+STALLS read while the channelizer waits         every stall cycle up to the one that ends two clk_core edges before
+                                                the edge that accepts the read address (section 4.2)
 Two bursts whose searches end close together    traced and sent in arrival order
 A long burst followed by a short one            the short one waits, and both leave in arrival order
 Several free buffers                            the lowest-numbered buffer is taken

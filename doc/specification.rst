@@ -66,7 +66,8 @@ bdm_traceback               backward and forward passes, quarter-turn count     
 bdm_out_rotate              rotation by the decided path, soft and hard output              output
 bdm_out_fifo                16 x 26-bit asynchronous FIFO                                   output, clk_fec
 bdm_axis_out                decoder port registers, closing beat                            clk_fec
-bdm_counters                burst, symbol, drop, cut and stray counters                     always on
+bdm_counters                burst, symbol, drop, cut and stray counters, and in ECO         always on
+                            revision 1 the stall counter
 bdm_regs                    AXI4-Lite slave, loop gain, step cost                           clk_cfg
 ==========================  ==============================================================  ===============
 
