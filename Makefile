@@ -53,6 +53,7 @@ $(STAMPS)/global_route.sum: flow/global_route.tcl flow/repair.tcl flow/channels.
 $(STAMPS)/route.sum:        flow/route.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/eco.sum:          flow/eco.tcl flow/clock_eco.tcl flow/eco_antenna.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/eco_fix.sum:      flow/eco_fix.tcl flow/clock_eco.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
+$(STAMPS)/eco_hold.sum:     flow/eco_hold.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(STAMPS)/finish.sum:       flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 
 FORCE:
@@ -69,7 +70,7 @@ place:        $(BUILD)/place.odb
 cts:          $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route:        $(BUILD)/route.odb
-eco:          $(BUILD)/eco_fix.odb
+eco:          $(BUILD)/eco_hold.odb
 finish:       $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
@@ -118,7 +119,13 @@ $(BUILD)/eco_fix.odb: $(BUILD)/eco.odb $(STAMPS)/eco_fix.sum
 	ECO_FIX_PASS=1 $(OPENROAD) -log $(LOGS)/eco_trim.log flow/eco_fix.tcl
 	ECO_FIX_PASS=2 $(OPENROAD) -log $(LOGS)/eco_fix.log flow/eco_fix.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco_fix.odb $(STAMPS)/finish.sum
+# Hold is measured and repaired on the extraction of the last clock edit, in
+# one pass a mode.
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_fix.odb $(STAMPS)/eco_hold.sum
+	HOLD_PASS=func $(OPENROAD) -log $(LOGS)/eco_hold_func.log flow/eco_hold.tcl
+	HOLD_PASS=scan_shift $(OPENROAD) -log $(LOGS)/eco_hold_scan_shift.log flow/eco_hold.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco_hold.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py

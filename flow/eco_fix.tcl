@@ -28,13 +28,12 @@ switch -- $fix_pass {
 }
 puts "eco_fix: pass $fix_pass, $fix_input to $fix_output"
 
-# The first pass's output is extracted for the second.
+# Each pass's output is extracted, the first's for the second pass and the
+# second's for the hold stage.
 proc finish_pass {} {
-    global fix_pass fix_output build_dir
+    global fix_output build_dir
     save_stage $fix_output
-    if {$fix_pass == 1} {
-        extract_corners $build_dir/$fix_output
-    }
+    extract_corners $build_dir/$fix_output
     exit
 }
 

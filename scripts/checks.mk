@@ -86,11 +86,12 @@ define expect_failure
 	fi
 endef
 
-.PHONY: selftest-x-reset selftest-scan selftest-trunk selftest-idle selftest-ir-em selftest-topmetal2
+.PHONY: selftest-x-reset selftest-scan selftest-trunk selftest-idle selftest-ir-em selftest-topmetal2 \
+        selftest-repeat
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k selftest-x-reset selftest-scan selftest-trunk \
-	    selftest-idle selftest-ir-em selftest-topmetal2
+	    selftest-idle selftest-ir-em selftest-topmetal2 selftest-repeat
 
 selftest-x-reset: $(BUILD)/synth.v
 	$(call expect_failure,x_reset,CHECK_WORK=$(FAULTS)/x_reset bash tests/faults/x_reset_no_cfg_reset.sh $(BUILD)/synth.v,CHECK x_reset FAIL .* [1-9][0-9]* unknown control events)
@@ -113,6 +114,28 @@ selftest-topmetal2:
 	@mkdir -p $(FAULTS)
 	$(PYTHON_EXE) tests/faults/topmetal2_pair.py $(FAULTS)/topmetal2_pair.gds
 	$(call expect_failure,topmetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(FAULTS)/topmetal2_pair.gds,CHECK topmetal2 FAIL 7 shapes. 1 TM2.bR violations)
+
+selftest-repeat: $(STAGE_DIGEST)
+	$(call expect_failure,repeat,CHECK_WORK=$(FAULTS)/repeat sh tests/faults/repeat_changed_stage.sh $(STAGE_DIGEST),FAIL repeat: first difference at cts def)
+
+# ----------------------------------------------------------------------------
+# Repeatability
+# ----------------------------------------------------------------------------
+# Checksums of each stage's DEF and netlist up to the route. Two builds of one
+# commit at one thread count are compared with
+#   make check-repeat REPEAT_DIGEST=<other build>/natoma_bdm/reports/stage_digest.txt
+STAGE_DIGEST  ?= $(BUILD)/reports/stage_digest.txt
+REPEAT_DIGEST ?=
+
+.PHONY: stage-digest check-repeat
+stage-digest: $(STAGE_DIGEST)
+
+$(STAGE_DIGEST): $(BUILD)/route.odb scripts/stage_digest.sh scripts/stage_digest.tcl
+	scripts/stage_digest.sh $(BUILD) $@
+
+check-repeat: $(STAGE_DIGEST)
+	@test -n "$(REPEAT_DIGEST)" || { echo "FAIL repeat: REPEAT_DIGEST names no second digest"; exit 1; }
+	scripts/compare_digests.sh $(STAGE_DIGEST) $(REPEAT_DIGEST)
 
 # ----------------------------------------------------------------------------
 # Reports for the run record
