@@ -10,10 +10,7 @@ THREADS  ?= 8
 
 export THREADS
 
-# OpenROAD runs with address randomization off. With it on, the legalizer
-# placed the fenced SRAM channels differently from one run of the same
-# database to the next, so that stages after it did not repeat.
-OPENROAD  = setarch $(shell uname -m) -R openroad -exit -no_init -threads $(THREADS)
+OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 YOSYS     = yosys -q
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -230,7 +230,18 @@ proc channel_allowed {zone cells} {
             }
         }
     }
-    return [lsort -unique $allowed]
+    # Duplicates go in the database's order. Sorted, the handles fell in the
+    # order of their memory addresses, which the fence groups then passed to
+    # the legalizer, so that its placement changed from run to run.
+    set unique {}
+    array set seen {}
+    foreach inst $allowed {
+        if {![info exists seen([$inst getName])]} {
+            set seen([$inst getName]) 1
+            lappend unique $inst
+        }
+    }
+    return $unique
 }
 
 # Cells inside a channel that it does not allow, as {inst zone_index}.
