@@ -115,3 +115,26 @@ R3-9   low       The requirements bound the loop at five cycles through the  Sec
                  burst interleave; at N = 2 it takes eight, and section 4    interleave rule G <= L <= G + 1 with four units, and nine   case (a stale state read changes the
                  did not say that five is the four-unit case                 cycles with two                                             survivors)
 =====  ========  ==========================================================  ==========================================================  ==============================================
+
+3. First functional ECO
+=======================
+
+The STALLS counter and the new ID value (interface description, register map) are made as an ECO on the signed-off
+database. The change was reviewed the same way, with the requirements, the plan of the change and the released documents,
+RTL, constraints and flow. Three faults held.
+
+=====  ========  ==========================================================  ==========================================================  ==============================================
+Item   Severity  Failing case                                                Fix                                                         Cover
+=====  ========  ==========================================================  ==========================================================  ==============================================
+E1-1   high      New flops appended at the end of the nearest chain: the     New flops are spliced into the chain segment of their own   sign-off slack on the ECO database in func and
+                 always-on clk_core flops sit on chain 7, whose end is in    clk_core tree, in the stitch's order, never at a chain's    scan_shift, and the scan shift simulation with
+                 the clk_fec tree, so a clk_core flop there meets a 3.75 ns  end or across a lockup latch, and the chain table is        the ECO's chain table
+                 output delay on clk_fec and misses setup by about 2 ns      written again for the ECO database
+E1-2   high      Fanout never repaired before routing: the stall event       The ECO takes the fill out, places the new cells, repairs   sign-off electrical, placement and routing
+                 drives 32 count bits and the word decode 32 read legs       fanout, slew and timing on estimates on new and touched     checks on the ECO database
+                 against the fanout limit of 8, and the only repair came     cells, legalizes them, then routes incrementally, repairs
+                 after fill and extraction                                   antennas and fills; the extraction only measures
+E1-3   medium    A new leaf buffer on the tap net reaches its flops near     New leaves hang from a buffer one level above the leaves    trunk report on the ECO database in func and
+                 1.0 ns against the band of 2.40 +/- 0.15 ns, and skew       of the same always-on tree and are padded by whole stages   scan_shift at both corners
+                 rises to about 1.5 ns                                       into the band; the frozen check names them as exceptions
+=====  ========  ==========================================================  ==========================================================  ==============================================
