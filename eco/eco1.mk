@@ -37,7 +37,62 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/stamps/source.sum
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# STALLS wrap
+# ----------------------------------------------------------------------------
+# The sign-off bench may not reach inside the design, and 2^32 stall cycles
+# are out of reach, so a second bench deposits counts just below a carry of
+# u_counters.count_stalls and runs under Icarus with the kit's cell models.
+ECO1_CHECKS := $(ECO1_DIR)/checks
+KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO1_MODELS  = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(1) work folder, $(2) the counters module to simulate in place of the copy's
+define eco1_wrap_run
+	@mkdir -p $(1)
+	@test -n "$(PDK_ROOT)" || { echo "CHECK eco1_wrap FAIL PDK_ROOT is not set"; exit 1; }
+	@rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	        $(ECO1_DIR)/design.json | sed 's|$(ECO1_DIR)/rtl/bdm_counters.v|$(2)|'); \
+	iverilog -g2012 -DFUNCTIONAL -s natoma_bdm_wrap_tb -o $(1)/wrap.vvp \
+	    $(ECO1_DIR)/tb/natoma_bdm_wrap_tb.sv $$rtl $(ECO1_MODELS) > $(1)/build.log 2>&1 || \
+	    { echo "CHECK eco1_wrap FAIL iverilog failed, see $(1)/build.log"; exit 1; }
+	@timeout 300 vvp -n $(1)/wrap.vvp > $(1)/run.log 2>&1; \
+	grep -E '^(round|BENCH)' $(1)/run.log; \
+	if grep -q '^BENCH FAIL' $(1)/run.log || ! grep -qx 'BENCH PASS' $(1)/run.log; then \
+	    echo "CHECK eco1_wrap FAIL see $(1)/run.log"; exit 1; fi; \
+	echo "CHECK eco1_wrap PASS"
+endef
+
+.PHONY: check-eco1-wrap selftest-eco1-wrap
+
+check-eco1-wrap: $(ECO1_DIR)/design.json
+	$(call eco1_wrap_run,$(ECO1_CHECKS)/wrap,$(ECO1_DIR)/rtl/bdm_counters.v)
+
+# A counter that stops at all ones must be refused at its first round.
+selftest-eco1-wrap: $(ECO1_DIR)/design.json
+	@mkdir -p $(ECO1_CHECKS)/faults
+	sed 's/count_stalls <= count_stalls + 32.d1;/count_stalls <= count_stalls + {31'"'"'d0, ~\&count_stalls};/' \
+	    $(ECO1_DIR)/rtl/bdm_counters.v > $(ECO1_CHECKS)/faults/bdm_counters.v
+	@! cmp -s $(ECO1_DIR)/rtl/bdm_counters.v $(ECO1_CHECKS)/faults/bdm_counters.v || \
+	    { echo "SELFTEST eco1_wrap FAIL: the fault was not applied"; exit 1; }
+	@if $(MAKE) --no-print-directory eco1-wrap-fault > $(ECO1_CHECKS)/faults/wrap.log 2>&1; then \
+	    echo "SELFTEST eco1_wrap FAIL: the check passed a saturating counter"; exit 1; \
+	elif grep -q 'round 0: STALLS read ffffffff, expected 00000003' $(ECO1_CHECKS)/faults/wrap.log; then \
+	    echo "SELFTEST eco1_wrap PASS: the saturating counter was refused"; \
+	else \
+	    echo "SELFTEST eco1_wrap FAIL: no wrap finding in $(ECO1_CHECKS)/faults/wrap.log"; exit 1; \
+	fi
+
+.PHONY: eco1-wrap-fault
+eco1-wrap-fault:
+	$(call eco1_wrap_run,$(ECO1_CHECKS)/faults/wrap,$(ECO1_CHECKS)/faults/bdm_counters.v)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 ci-eco1: $(ECO1_DIR)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/eco1-function
+	$(MAKE) --no-print-directory check-eco1-wrap selftest-eco1-wrap
