@@ -200,6 +200,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) ci-flow check-floorplan check-floorplan-selftest
 	$(MAKE) early
+	$(MAKE) ci-eco1
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run that is kept.
 SIGNOFF_FLAGS ?=
