@@ -677,3 +677,17 @@ clocks (output FIFO)                   clk_core cycle, 4 cycles before the  24 c
 Each sweep fails if any clk_fec edge from 0 to 5 after the first FIFO write gets no reset, or if one of its outcome classes
 (lost, cut with a closing beat, whole) never occurs. Transfers from clk_cfg into clk_core (the loop gain latched at a frequency
 beat, a counter read) are not swept.
+
+In ECO revision 1 every counter check of the bench also reads STALLS and compares it with a count that the bench keeps from
+the port at the lag of interface section 4.2, so every run checks it through each of its resets. The counters run adds stall
+rounds. In the first nine, a short burst is followed by a second one whose frequency beat is offered 0 to 8 cycles after the
+tlast, and the scheduler model gives the cycles that the port holds it back (8 down to 0). STALLS is read back to back through
+these short stalls. In the other seven, five bursts take the four buffers so that the last frequency beat waits for hundreds
+of cycles, and a reset at its minimum length comes in the middle of that stall: rst_core_n alone in three rounds, rst_cfg_n
+alone in two and both together in two. In the first round STALLS is read back to back through the reset. Of the two other
+rounds of each reset, one reads STALLS and then ID from the first clk_cfg cycle after the reset ends, and the other reads ID
+first.
+
+The wrap of STALLS takes 2^32 stall cycles, and the sign-off bench may not reach inside the design, so a second bench
+(``make check-eco1-wrap``, in CI) deposits counts just below 2^31 and 2^32 in the counter, lets the port stall past them and
+reads the result through AXI4-Lite under Icarus. It must refuse a counter that stops at all ones.
