@@ -80,8 +80,8 @@ Symbol beat                                     derotated and stored, SYMBOLS co
 
 The port accepts one beat per cycle within a burst. s_axis_tready is registered and falls only between bursts: after a tlast it
 stays low until the burst has been written to its buffer and a buffer is free, so the next frequency beat waits at the port.
-With a buffer free, a frequency beat offered in the cycle after the tlast is taken eight cycles later, and one offered g cycles
-after that (g from 0 to 8) waits 8 - g cycles. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
+With a buffer free, a frequency beat offered in the cycle after the tlast is held back for eight cycles, and one offered g
+cycles later (g from 0 to 8) for 8 - g cycles. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
 discarded as stray beats instead of being taken for a new burst, and a reset between bursts loses nothing.
 
 3. Decoder stream
