@@ -3,7 +3,7 @@
 # ============================================================================
 
 diff --git a/model/scheduler_model.py b/model/scheduler_model.py
-index 74a8a33..8514317 100644
+index 74a8a33..c55b13a 100644
 --- a/model/scheduler_model.py
 +++ b/model/scheduler_model.py
 @@ -47,9 +47,11 @@ class Timing:
@@ -19,7 +19,15 @@ index 74a8a33..8514317 100644
          self.buffer = None
          self.accepted = None
          self.fill_done = None
-@@ -89,13 +91,14 @@ def backward_end(trace_go, length):
+@@ -66,6 +68,7 @@ class Burst:
+         self.writes = 0
+         self.trace_done = None
+         self.received = 0
++        self.first_beat_ps = None
+         self.last_beat_ps = None
+ 
+ 
+@@ -89,13 +92,14 @@ def backward_end(trace_go, length):
  # Simulation
  # ============================================================================
  
@@ -36,7 +44,7 @@ index 74a8a33..8514317 100644
      buffer_owner = [None] * BUFFERS
      buffer_free_at = [-NEVER] * BUFFERS
      macro_owner = [None] * MACROS
-@@ -105,6 +108,7 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
+@@ -105,6 +109,7 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
      next_input = 0
      input_open_at = 0
      input_blocked = 0
@@ -44,7 +52,7 @@ index 74a8a33..8514317 100644
  
      # trellis slots and the frame phase, which stops with the trellis clock
      next_search = 0
-@@ -142,20 +146,26 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
+@@ -142,20 +147,26 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
          # ------------------------------------------------------------------
  
          # A frequency beat is taken once the last burst is written and a
@@ -76,7 +84,16 @@ index 74a8a33..8514317 100644
  
          # ------------------------------------------------------------------
          # History macros
-@@ -314,6 +324,7 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
+@@ -266,6 +277,8 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
+             if port_valid and port_ready:
+                 burst = beat_owner[read_pointer - 1]
+                 burst.received += 1
++                if burst.received == 1:
++                    burst.first_beat_ps = fec_edge
+                 progress = True
+                 if burst.received == burst.length:
+                     burst.last_beat_ps = fec_edge
+@@ -314,6 +327,7 @@ def simulate(lengths, timing=None, ready_probability=1.0, seed=1, stall_limit=10
          "tracer_busy": tracer_busy / cycle,
          "input_blocked": input_blocked / cycle,
          "stalled_steps": stalled_steps,
