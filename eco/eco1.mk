@@ -19,8 +19,8 @@ eco1-source: $(ECO1_DIR)/design.json
 # file change, not their dates.
 $(ECO1_DIR)/stamps/source.sum: $(ECO1_BASE) $(sort $(wildcard eco/eco1/*)) eco/eco1.mk FORCE ; $(STAMP)
 
-# Every patch must apply exactly, with no fuzz and no offset left unchecked,
-# so that a base that has moved under a patch stops the build.
+# Every patch must apply with no fuzz, so that a base that has moved under a
+# patch stops the build.
 $(ECO1_DIR)/design.json: $(ECO1_DIR)/stamps/source.sum
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DIR)/tests $@
 	mkdir -p $(ECO1_DIR)
