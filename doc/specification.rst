@@ -688,6 +688,11 @@ alone in two and both together in two. In the first round STALLS is read back to
 rounds of each reset, one reads STALLS and then ID from the first clk_cfg cycle after the reset ends, and the other reads ID
 first.
 
+The order run of ECO revision 1 adds a third round, in which the decoder is held so that two 40-symbol bursts keep buffers 0
+and 1 while 512-symbol bursts arrive. The older of the two bursts that then wait for a slot lies in buffer 3 and the younger in
+buffer 1. The older must take the first slot to finish, so its first beat must follow that of the burst before it in that slot
+by the scheduler model's interval, within two clk_fec periods.
+
 The wrap of STALLS takes 2^32 stall cycles, and the sign-off bench may not reach inside the design, so a second bench
 (``make check-eco1-wrap``, in CI) deposits counts just below 2^31 and 2^32 in the counter, lets the port stall past them and
 reads the result through AXI4-Lite under Icarus. It must refuse a counter that stops at all ones.
