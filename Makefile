@@ -10,6 +10,10 @@ THREADS  ?= 8
 
 export THREADS
 
+# The flow scripts take their build folder from here, so that checks and
+# views can be run on another build's final database.
+export FLOW_BUILD_DIR = $(BUILD)
+
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 YOSYS     = yosys -q
 
@@ -70,6 +74,9 @@ route:        $(BUILD)/route.odb
 eco:          $(BUILD)/eco_hold.odb
 finish:       $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
 
+# The checks of another build's final database (CHECKS_ONLY=1 BUILD=...) must
+# not rebuild it with the base's stages.
+ifndef CHECKS_ONLY
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	$(YOSYS) -l $(LOGS)/synth.log -c flow/synth.tcl
@@ -114,7 +121,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 # Nets that the ECO left over the slew limit on its extraction get a buffer.
 $(BUILD)/eco_fix.odb: $(BUILD)/eco.odb $(STAMPS)/eco_fix.sum
 	ECO_FIX_PASS=1 $(OPENROAD) -log $(LOGS)/eco_trim.log flow/eco_fix.tcl
-	ECO_FIX_PASS=2 $(OPENROAD) -log $(LOGS)/eco_fix.log flow/eco_fix.tcl
+	ECO_FIX_PASS=2 $(OPENROAD) -log $(LOGS)/eco_trim2.log flow/eco_fix.tcl
+	ECO_FIX_PASS=3 $(OPENROAD) -log $(LOGS)/eco_fix.log flow/eco_fix.tcl
 
 # Hold is measured and repaired on the extraction of the last clock edit, in
 # one pass a mode.
@@ -124,6 +132,8 @@ $(BUILD)/eco_hold.odb: $(BUILD)/eco_fix.odb $(STAMPS)/eco_hold.sum
 
 $(BUILD)/final.odb: $(BUILD)/eco_hold.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+endif
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)
@@ -208,15 +218,36 @@ SIGNOFF_FLAGS ?=
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# The own checks and view checks run whatever the verdict, and the target
-# fails if the verdict or any of them did.
-signoff: finish
+# The base and then the first functional ECO on the base's final database,
+# each signed off. The own checks and view checks run whatever the verdict,
+# and the target fails if a verdict or any of them did.
+ECO1_BUILD   := build/$(DESIGN)_eco1
+ECO1_SIGNOFF := signoff/$(DESIGN)_eco1.toml
+
+.PHONY: signoff-base signoff-eco1
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory slack-pre-antenna || status=1; \
 	$(MAKE) --no-print-directory detour-report || status=1; \
 	$(MAKE) --no-print-directory clock-slew || status=1; \
+	exit $$status
+
+# The ECO's own checks and views are built from its database by the base's
+# rules, with the base's stages switched off.
+signoff-eco1: $(ECO1_BUILD)/final.odb
+	@status=0; \
+	signoff run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)_eco1 \
+	    own-checks clock-slew check-views || status=1; \
 	exit $$status
 
 # Sign-off's slack check on the ECO's routed database from before its antenna
@@ -245,3 +276,4 @@ runs/$(DESIGN)_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 -include scripts/checks.mk
 -include flow/views.mk
 -include eco/eco1.mk
+-include flow/eco1.mk

@@ -2,11 +2,13 @@
 # eco_fix.tcl : last slew misses and SRAM clock pins on the routed block
 # ============================================================================
 
-# The stage runs twice, each pass a session of its own. The first works on
-# the ECO's extraction and writes eco_trim with an extraction of its own; the
-# second works on that and writes eco_fix. The SRAM clock trim decides its
-# edits on the extraction it reads, so the second pass measures the first
-# pass's edits routed and trims what is still outside the tolerance.
+# The stage runs three times, each pass a session of its own on the
+# extraction of the pass before: eco to eco_trim, eco_trim to eco_trim2 and
+# eco_trim2 to eco_fix. The SRAM clock trim decides its edits on the
+# extraction it reads, so each pass measures the last pass's edits routed
+# and trims what is still outside the tolerance. Run repeat-1a, with two
+# passes, left a history SRAM clock pin at 2.236 ns after its spine net was
+# routed at twice its span.
 source flow/load.tcl
 source flow/repair.tcl
 source flow/channels.tcl
@@ -20,6 +22,10 @@ switch -- $fix_pass {
     }
     2 {
         set fix_input  eco_trim
+        set fix_output eco_trim2
+    }
+    3 {
+        set fix_input  eco_trim2
         set fix_output eco_fix
     }
     default {
@@ -92,6 +98,62 @@ foreach net [$block getNets] {
 
 # SRAM clock pins outside the trim tolerance of their target (clock_eco.tcl).
 source flow/clock_eco.tcl
+
+# A leaf outside the band whose siblings share one long net can have no
+# padding to take out: on run repeat-1a the eight leaves of one output-region
+# net came at 2.54 to 2.62 ns, because the ECO's balance had given each a
+# buf_16, whose input load slowed the shared net. Each such leaf tries every
+# trim master, and keeps the one that brings the worst leaf on its net
+# nearest the band's centre, read on the timer with the extraction kept.
+proc clock_sibling_error {net} {
+    global clock_flop_latency
+    set error 0.0
+    foreach iterm [clock_net_loads $net] {
+        set sibling [$iterm getInst]
+        if {![clock_is_buffer $sibling] || [lsearch -exact [clock_leaves $sibling] $sibling] < 0} {
+            continue
+        }
+        set span [clock_leaf_span $sibling]
+        if {[llength $span]} {
+            lassign $span early late
+            set error [expr {max($error, abs($late - $clock_flop_latency), abs($early - $clock_flop_latency))}]
+        }
+    }
+    return $error
+}
+
+proc clock_resize_leaves {roots} {
+    global db clock_trim_masters clock_trimmed
+    set edits 0
+    foreach leaf [clock_leaves_out $roots] {
+        set net [[$leaf findITerm A] getNet]
+        set original [[$leaf getMaster] getName]
+        clock_update
+        set best_error [clock_sibling_error $net]
+        set best $original
+        foreach name $clock_trim_masters {
+            if {$name eq $original} {
+                continue
+            }
+            $leaf swapMaster [$db findMaster $name]
+            clock_update
+            set error [clock_sibling_error $net]
+            if {$error < $best_error - 0.005} {
+                set best_error $error
+                set best $name
+            }
+        }
+        $leaf swapMaster [$db findMaster $best]
+        if {$best ne $original} {
+            lappend clock_trimmed [$leaf getName]
+            puts [format "clock_trim: leaf %s from %s to %s, worst leaf on its net %.3f ns from the centre" \
+                [$leaf getName] $original $best $best_error]
+            incr edits
+        }
+    }
+    clock_update
+    return $edits
+}
 foreach corner $corners {
     set clock_spef($corner) $build_dir/${fix_input}_$corner.spef
 }
@@ -218,6 +280,7 @@ foreach root $sram_roots {
     }
 }
 puts "eco_fix: $trims SRAM clock edits"
+puts "eco_fix: [clock_resize_leaves $tree_roots] flop leaves resized"
 puts "eco_fix: [clock_trim_leaves $tree_roots] flop leaf edits"
 
 # Only the new and resized buffers move.

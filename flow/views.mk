@@ -17,7 +17,7 @@ views: $(VIEW_FILES)
 
 finish: views
 
-signoff: check-views
+signoff-base: check-views
 
 # ----------------------------------------------------------------------------
 # Views
