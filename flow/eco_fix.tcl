@@ -122,6 +122,84 @@ proc clock_sibling_error {net} {
     return $error
 }
 
+# Nets that feed two or more leaves late over all their sinks with no padding
+# above them. Resizing alone moved repeat-1a's eight late leaves by 5 ps at
+# most, since their shared net itself came 0.18 ns late at its far pins.
+proc clock_late_parents {roots} {
+    global clock_flop_latency
+    set count [dict create]
+    foreach leaf [clock_leaves_out $roots] {
+        lassign [clock_leaf_span $leaf] early late
+        if {$early <= $clock_flop_latency || [llength [clock_pads_above $leaf]] > 0} {
+            continue
+        }
+        dict incr count [[[$leaf findITerm A] getNet] getName]
+    }
+    set nets {}
+    dict for {name leaves} $count {
+        if {$leaves >= 2} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Such a net is split in two along its longer side. Its driver gets a twin
+# of the same master on the same input net, the far half of the loads moves
+# to the twin, and each buffer goes to the middle of its half, so that no
+# stage is added. The next pass reads both halves on their extraction.
+proc clock_split_parents {names} {
+    global block clock_trimmed
+    set splits 0
+    foreach name $names {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        if {![clock_is_buffer $driver]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        set loads [clock_net_loads $net]
+        if {[llength [clock_net_loads $input]] >= 8 || [llength $loads] < 4 || [llength [$net getBTerms]] > 0} {
+            puts "clock_split: $name kept, no room on the net above or too few loads"
+            continue
+        }
+        set points {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set near [lrange $points 0 [expr {$half - 1}]]
+        set far  [lrange $points $half end]
+
+        set twin_net [odb::dbNet_create $block ${name}_split]
+        $twin_net setSigType CLOCK
+        set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $twin_net
+        foreach point $far {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        foreach {cell group} [list $driver $near $twin $far] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            lappend clock_trimmed [$cell getName]
+        }
+        puts "clock_split: $name split, [llength $far] of [llength $points] loads on [$twin getName]"
+        incr splits
+    }
+    return $splits
+}
+
 proc clock_resize_leaves {roots} {
     global db clock_trim_masters clock_trimmed
     set edits 0
@@ -280,8 +358,10 @@ foreach root $sram_roots {
     }
 }
 puts "eco_fix: $trims SRAM clock edits"
+set late_nets [clock_late_parents $tree_roots]
 puts "eco_fix: [clock_resize_leaves $tree_roots] flop leaves resized"
 puts "eco_fix: [clock_trim_leaves $tree_roots] flop leaf edits"
+puts "eco_fix: [clock_split_parents $late_nets] leaf nets split"
 
 # Only the new and resized buffers move.
 set locked {}
