@@ -1,0 +1,263 @@
+# ============================================================================
+# eco1_fix.tcl : ECO 1 misses on the extraction, one mode a session
+# ============================================================================
+
+# The extraction after the ECO's route only measures. A miss at a pin of the
+# change goes back to the repair, on the extracted wires, and the block is
+# routed and extracted again. The functional pass comes first and the scan
+# shift pass works on its result, since a second constraint file would add
+# to the first rather than replace it.
+source flow/load.tcl
+source flow/repair.tcl
+source flow/channels.tcl
+source flow/eco1_procs.tcl
+
+set fix_mode [expr {[info exists ::env(ECO1_FIX_MODE)] ? $::env(ECO1_FIX_MODE) : "func"}]
+switch -- $fix_mode {
+    func {
+        set fix_input  eco1
+        set fix_output eco1_func
+        set fix_sdc    $sdc_func
+    }
+    scan_shift {
+        set fix_input  eco1_func
+        set fix_output eco1_fixed
+        set fix_sdc    $sdc_scan_shift
+    }
+    default {
+        error "eco1_fix: unknown mode '$fix_mode'"
+    }
+}
+puts "eco1_fix: $fix_mode, $fix_input to $fix_output"
+
+read_db $build_dir/$fix_input.odb
+set_kit_rc
+set ::clock_tree_built 1
+read_sdc $fix_sdc
+set_dont_use $place_dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set spef_prefix $build_dir/$fix_input
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+}
+report_worst_slack -max
+
+# ----------------------------------------------------------------------------
+# The change
+# ----------------------------------------------------------------------------
+# The new registers, and every cell that the ECO added, carry their names
+# from the first stage. The nets of the change are the nets on their pins.
+set new_registers {}
+set handle [open $report_dir/eco1_changes.txt]
+gets $handle
+while {[gets $handle line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "new"} {
+        lappend new_registers [string map {[ \\[ ] \\]} $name]
+    }
+}
+close $handle
+
+proc change_cells {} {
+    global block new_registers
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match eco1_* [$inst getName]] || [lsearch -exact $new_registers [$inst getName]] >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A flop on a clock net of the change has its clock moved, so its data
+# inputs join the change too.
+proc change_nets {} {
+    set found [dict create]
+    foreach inst [change_cells] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set found [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $found] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set flop [$term getInst]
+            if {[[$term getMTerm] getName] ne "CLK" || ![[$flop getMaster] isSequential]} {
+                continue
+            }
+            foreach pin {D SCD} {
+                set input [$flop findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    dict set found [[$input getNet] getName] [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+# The constraints are read as sign-off reads them, with scan_en held in the
+# functional mode. The cells' own limits of slew, capacitance and fanout are
+# judged at the pins of the change's nets. Setup and hold are judged over the
+# whole block, since the start met them. A new flop's clock is judged
+# against the flop band in the functional mode.
+source flow/clock_eco.tcl
+
+proc change_pins {} {
+    set pins [dict create]
+    foreach net [change_nets] {
+        foreach term [$net getITerms] {
+            dict set pins "[string map {\\ ""} [[$term getInst] getName]]/[[$term getMTerm] getName]" 1
+        }
+    }
+    return $pins
+}
+
+proc clock_misses {} {
+    global new_registers block clock_flop_latency clock_leaf_window
+    set found {}
+    set arrivals {}
+    foreach name $new_registers {
+        set term [[$block findInst $name] findITerm CLK]
+        set arrival [clock_arrival $term]
+        lappend arrivals $arrival
+        if {abs($arrival - $clock_flop_latency) > $clock_leaf_window} {
+            lappend found [list $name $arrival]
+        }
+    }
+    puts [format "eco1_fix: new flops clocked at %.3f to %.3f ns, band %.2f +/- %.2f" \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $clock_flop_latency $clock_leaf_window]
+    return $found
+}
+
+proc find_misses {} {
+    global corners fix_mode
+    set misses [dict create]
+    foreach corner $corners {
+        if {[sta::worst_slack -max -scene $corner] < 0} {
+            dict set misses setup 1
+        }
+        if {[sta::worst_slack -min -scene $corner] < 0} {
+            dict set misses hold 1
+        }
+    }
+    set pins [change_pins]
+    foreach entry [rule_violators {max_slew max_capacitance max_fanout}] {
+        lassign $entry pin kind
+        if {[dict exists $pins $pin]} {
+            dict lappend misses rules $pin
+        }
+    }
+    if {$fix_mode eq "func"} {
+        foreach entry [clock_misses] {
+            dict lappend misses clock $entry
+        }
+    }
+    return $misses
+}
+
+clock_update
+report_slack "$fix_mode, $fix_input"
+set misses [find_misses]
+dict for {kind what} $misses {
+    puts "eco1_fix: miss $kind $what"
+}
+if {[dict size $misses] == 0} {
+    puts "eco1_fix: no miss, $fix_input kept as $fix_output"
+    file copy -force $build_dir/$fix_input.odb $build_dir/$fix_output.odb
+    foreach suffix {typ slow fast} {
+        file copy -force $build_dir/${fix_input}_$suffix.spef $build_dir/${fix_output}_$suffix.spef
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the extraction
+# ----------------------------------------------------------------------------
+take_snapshot
+remove_fillers
+start_incremental_route
+
+# New leaves out of the band gain or lose one padding stage, where that
+# brings their flops nearer the target. New stages are numbered on from the
+# first stage's.
+if {[dict exists $misses clock]} {
+    foreach inst [$block getInsts] {
+        if {[regexp {_eco_pad([0-9]+)_buf$} [$inst getName] -> number]} {
+            set clock_pad_serial [expr {max($clock_pad_serial, $number)}]
+        }
+    }
+    foreach leaf [change_cells] {
+        if {![string match eco1_clock_leaf_*_buf [$leaf getName]]} {
+            continue
+        }
+        set arrivals [lmap term [clock_loads $leaf] {clock_arrival $term}]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late  [tcl::mathfunc::max {*}$arrivals]
+        if {$late > $clock_flop_latency + $clock_leaf_window} {
+            set pads [clock_pads_above $leaf]
+            if {[llength $pads] > 0} {
+                set stage [clock_stage_delay [lindex $pads 0]]
+                if {$early - $stage >= $clock_flop_latency - $clock_leaf_window} {
+                    puts [format "eco1_fix: leaf %s at %.3f to %.3f ns, a stage of %.3f ns taken out" [$leaf getName] \
+                        $early $late $stage]
+                    clock_remove_pad [lindex $pads 0]
+                }
+            }
+        } elseif {$early < $clock_flop_latency - $clock_leaf_window} {
+            puts [format "eco1_fix: leaf %s at %.3f to %.3f ns, a stage added" [$leaf getName] $early $late]
+            clock_pad_input $leaf 1
+        }
+    }
+}
+
+legalize_new
+estimate_changed
+set held [hold_outside [change_nets]]
+if {[dict exists $misses rules]} {
+    limit_slew
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {[dict exists $misses setup]} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+}
+if {[dict exists $misses hold] || [dict exists $misses setup]} {
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+}
+hold_release $held
+
+set released [resized_overlaps]
+legalize_new $released
+global_connect
+prefix_new $new_registers
+
+lassign [finish_incremental_route $fix_output] rerouted routed_new
+set route_tag $fix_output
+route_in_detail
+unfence_channels
+repair_routed_antennas route_in_detail $fix_output
+fence_channels
+prefix_new $new_registers
+filler_placement $fill_cells
+global_connect
+puts "eco1_fix: nets rerouted $rerouted, new $routed_new"
+
+save_stage $fix_output
+extract_corners $build_dir/$fix_output
+clock_update
+report_slack "$fix_mode, $fix_output"
+dict for {kind what} [find_misses] {
+    puts "eco1_fix: miss left $kind $what"
+}
