@@ -130,10 +130,12 @@ proc clock_late_parents {roots} {
     set count [dict create]
     foreach leaf [clock_leaves_out $roots] {
         lassign [clock_leaf_span $leaf] early late
-        if {$early <= $clock_flop_latency || [llength [clock_pads_above $leaf]] > 0} {
+        set net [[$leaf findITerm A] getNet]
+        if {$early <= $clock_flop_latency || [llength [clock_pads_above $leaf]] > 0
+                || [clock_is_pad [[$net getFirstOutput] getInst]]} {
             continue
         }
-        dict incr count [[[$leaf findITerm A] getNet] getName]
+        dict incr count [$net getName]
     }
     set nets {}
     dict for {name leaves} $count {
@@ -142,6 +144,79 @@ proc clock_late_parents {roots} {
         }
     }
     return $nets
+}
+
+# A net that feeds leaves alone, all on one side of the band with no padding
+# above any of them, is trimmed as a whole: early, it gets padding stages
+# after its driver, as many as the shift needs; late, its driver goes if it
+# is such a padding stage. A first trial split repeat-1a's late net, and its
+# two halves came at 2.11 to 2.18 ns, where no leaf had a stage of its own to
+# add. A new stage is taken as 0.15 ns until a pass reads it routed.
+set clock_group_stage 0.15
+
+proc clock_net_leaves {net} {
+    set leaves {}
+    foreach iterm [clock_net_loads $net] {
+        set load [$iterm getInst]
+        if {![clock_is_buffer $load] || [clock_leaves $load] ne [list $load]} {
+            return {}
+        }
+        lappend leaves $load
+    }
+    return $leaves
+}
+
+proc clock_trim_groups {roots} {
+    global block clock_flop_latency clock_leaf_trim clock_leaf_window clock_trimmed clock_group_stage
+    set groups {}
+    foreach leaf [clock_leaves_out $roots] {
+        set name [[[$leaf findITerm A] getNet] getName]
+        if {[llength [clock_pads_above $leaf]] == 0 && [lsearch -exact $groups $name] < 0} {
+            lappend groups $name
+        }
+    }
+    set edits 0
+    foreach name $groups {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set leaves [clock_net_leaves $net]
+        if {![clock_is_buffer $driver] || [llength $leaves] < 2} {
+            continue
+        }
+        set early 1e9
+        set late -1e9
+        foreach leaf $leaves {
+            lassign [clock_leaf_span $leaf] leaf_early leaf_late
+            set early [expr {min($early, $leaf_early)}]
+            set late [expr {max($late, $leaf_late)}]
+        }
+        set shift [expr {$clock_flop_latency - ($early + $late) / 2.0}]
+        if {$late < $clock_flop_latency && $early < $clock_flop_latency - $clock_leaf_trim} {
+            set stage $clock_group_stage
+            if {[clock_is_pad $driver]} {
+                set stage [clock_stage_delay $driver]
+            }
+            set count [expr {max(1, min(3, round($shift / $stage)))}]
+            set last $driver
+            for {set index 0} {$index < $count} {incr index} {
+                set last [clock_pad_output $last group_pad]
+                lappend clock_trimmed [$last getName]
+            }
+            puts [format "clock_trim: net %s, %d leaves at %.3f to %.3f ns, %d stages of about %.3f ns added" \
+                $name [llength $leaves] $early $late $count $stage]
+            incr edits
+        } elseif {$early > $clock_flop_latency && $late > $clock_flop_latency + $clock_leaf_trim
+                  && [clock_is_pad $driver]} {
+            set stage [clock_stage_delay $driver]
+            if {abs($shift + $stage) < abs($shift)} {
+                clock_remove_pad $driver
+                puts [format "clock_trim: net %s, %d leaves at %.3f to %.3f ns, stage of %.3f ns taken out" \
+                    $name [llength $leaves] $early $late $stage]
+                incr edits
+            }
+        }
+    }
+    return $edits
 }
 
 # Such a net is split in two along its longer side. Its driver gets a twin
@@ -361,6 +436,7 @@ puts "eco_fix: $trims SRAM clock edits"
 set late_nets [clock_late_parents $tree_roots]
 puts "eco_fix: [clock_resize_leaves $tree_roots] flop leaves resized"
 puts "eco_fix: [clock_trim_leaves $tree_roots] flop leaf edits"
+puts "eco_fix: [clock_trim_groups $tree_roots] leaf net edits"
 puts "eco_fix: [clock_split_parents $late_nets] leaf nets split"
 
 # Only the new and resized buffers move.
