@@ -14,6 +14,11 @@ ECO1_RTL     = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 eco1-synth: $(ECO1_BUILD)/synth.v
 eco1:       $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/reports/eco1_cells.txt
 
+# The checks of another build's database (CHECKS_ONLY=1 BUILD=...) name this
+# folder as their build, so the ECO's stages are switched off with the
+# base's.
+ifndef CHECKS_ONLY
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -63,3 +68,5 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb flow/stream_gds.py
 # the nets whose wires differ.
 $(ECO1_BUILD)/reports/eco1_cells.txt: $(ECO1_BUILD)/final.odb flow/eco1_report.tcl
 	$(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_report.log flow/eco1_report.tcl
+
+endif
