@@ -151,8 +151,9 @@ proc clock_late_parents {roots} {
 # after its driver, as many as the shift needs; late, its driver goes if it
 # is such a padding stage. A first trial split repeat-1a's late net, and its
 # two halves came at 2.11 to 2.18 ns, where no leaf had a stage of its own to
-# add. A new stage is taken as 0.15 ns until a pass reads it routed.
-set clock_group_stage 0.15
+# add. A padding stage takes the driver's master, since it drives the
+# driver's loads: the kit's padding buffer took 0.37 ns over four buf_16
+# leaves in the second trial. Its delay is taken as the driver's own.
 
 proc clock_net_leaves {net} {
     set leaves {}
@@ -167,7 +168,7 @@ proc clock_net_leaves {net} {
 }
 
 proc clock_trim_groups {roots} {
-    global block clock_flop_latency clock_leaf_trim clock_leaf_window clock_trimmed clock_group_stage
+    global block clock_flop_latency clock_leaf_trim clock_trimmed
     set groups {}
     foreach leaf [clock_leaves_out $roots] {
         set name [[[$leaf findITerm A] getNet] getName]
@@ -192,14 +193,12 @@ proc clock_trim_groups {roots} {
         }
         set shift [expr {$clock_flop_latency - ($early + $late) / 2.0}]
         if {$late < $clock_flop_latency && $early < $clock_flop_latency - $clock_leaf_trim} {
-            set stage $clock_group_stage
-            if {[clock_is_pad $driver]} {
-                set stage [clock_stage_delay $driver]
-            }
+            set stage [clock_stage_delay $driver]
             set count [expr {max(1, min(3, round($shift / $stage)))}]
             set last $driver
             for {set index 0} {$index < $count} {incr index} {
                 set last [clock_pad_output $last group_pad]
+                $last swapMaster [$driver getMaster]
                 lappend clock_trimmed [$last getName]
             }
             puts [format "clock_trim: net %s, %d leaves at %.3f to %.3f ns, %d stages of about %.3f ns added" \
