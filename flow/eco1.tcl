@@ -764,7 +764,11 @@ puts "eco1: chain lengths [join [lmap {chain count} $counts {string cat $chain:$
 # A new flop joins a leaf of its own always-on tree, found through the
 # unchanged flops on its clock net in the new netlist: the nearest leaf with
 # room under the fanout limit whose sinks, the new one with them, stay
-# within the leaf span. Flops left over are clustered under new leaf
+# within the leaf span, and whose buffer already reaches as far as the new
+# flop. Without that last bound, a flop joined the enable register's leaf,
+# whose buffer stands 0.5 mm from its one sink, and its clock pin came to
+# 151 ps of slew at typical against sign-off's 150. Flops left over are
+# clustered under new leaf
 # buffers, each hung from a buffer one level above the leaves of that tree
 # and padded by whole stages into the flop band. A new leaf on the tap's net
 # would reach its flops about 1.5 ns early.
@@ -852,6 +856,10 @@ foreach flop $new_flops {
         }
         lassign [centre_of $leaf] lx ly
         set distance [expr {abs($lx - [lindex $point 0]) + abs($ly - [lindex $point 1])}]
+        set reach [tcl::mathfunc::max {*}[lmap sink $points {expr {abs($lx - [lindex $sink 0]) + abs($ly - [lindex $sink 1])}}]]
+        if {$distance > $reach} {
+            continue
+        }
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance

@@ -125,10 +125,15 @@ proc change_pins {} {
     return $pins
 }
 
+# The clock-pin slew of every sink on a leaf that a new flop joined is held
+# to the bound that the base's clock trims keep at the slow corner, which
+# leaves sign-off's 150 ps at typical with some room (route-10's ECO: 151 ps
+# at typical read 218 ps slow).
 proc clock_misses {} {
-    global new_registers block clock_flop_latency clock_leaf_window
+    global new_registers block clock_flop_latency clock_leaf_window clock_trim_slew
     set found {}
     set arrivals {}
+    set slews {}
     foreach name $new_registers {
         set term [[$block findInst $name] findITerm CLK]
         set arrival [clock_arrival $term]
@@ -136,9 +141,19 @@ proc clock_misses {} {
         if {abs($arrival - $clock_flop_latency) > $clock_leaf_window} {
             lappend found [list $name $arrival]
         }
+        foreach sink [clock_net_loads [$term getNet]] {
+            set pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+            set slew [get_property [get_pins $pin] slew_max]
+            lappend slews $slew
+            if {$slew > $clock_trim_slew} {
+                lappend found [list $pin slew $slew]
+            }
+        }
     }
-    puts [format "eco1_fix: new flops clocked at %.3f to %.3f ns, band %.2f +/- %.2f" \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $clock_flop_latency $clock_leaf_window]
+    puts [format "eco1_fix: new flops clocked at %.3f to %.3f ns, band %.2f +/- %.2f;\
+        clock-pin slew on their leaves up to %.0f ps, bound %.0f ps" \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $clock_flop_latency $clock_leaf_window \
+        [expr {[tcl::mathfunc::max {*}$slews] * 1e3}] [expr {$clock_trim_slew * 1e3}]]
     return $found
 }
 
@@ -168,14 +183,48 @@ proc find_misses {} {
     return $misses
 }
 
+# New leaves out of the band gain or lose one padding stage, where that
+# brings their flops nearer the target, and a new leaf over the slew bound
+# takes the fast buffer. A miss at a leaf of the start is reported only.
+proc leaf_edits {} {
+    global clock_flop_latency clock_leaf_window clock_trim_slew clock_fast_buffer
+    set edits {}
+    foreach leaf [change_cells] {
+        if {![string match eco1_clock_leaf_*_buf [$leaf getName]] || [clock_is_pad $leaf]} {
+            continue
+        }
+        set arrivals [lmap term [clock_loads $leaf] {clock_arrival $term}]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late  [tcl::mathfunc::max {*}$arrivals]
+        if {$late > $clock_flop_latency + $clock_leaf_window} {
+            set pads [clock_pads_above $leaf]
+            if {[llength $pads] > 0} {
+                set stage [clock_stage_delay [lindex $pads 0]]
+                if {$early - $stage >= $clock_flop_latency - $clock_leaf_window} {
+                    lappend edits [list remove [lindex $pads 0] [format "%s at %.3f to %.3f ns" [$leaf getName] $early $late]]
+                }
+            }
+        } elseif {$early < $clock_flop_latency - $clock_leaf_window} {
+            lappend edits [list pad $leaf [format "%s at %.3f to %.3f ns" [$leaf getName] $early $late]]
+        }
+        set slew [tcl::mathfunc::max {*}[lmap term [clock_loads $leaf] {get_property [get_pins \
+            "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max}]]
+        if {$slew > $clock_trim_slew && [[$leaf getMaster] getName] ne $clock_fast_buffer} {
+            lappend edits [list resize $leaf [format "%s at %.0f ps of slew" [$leaf getName] [expr {$slew * 1e3}]]]
+        }
+    }
+    return $edits
+}
+
 clock_update
 report_slack "$fix_mode, $fix_input"
 set misses [find_misses]
 dict for {kind what} $misses {
     puts "eco1_fix: miss $kind $what"
 }
-if {[dict size $misses] == 0} {
-    puts "eco1_fix: no miss, $fix_input kept as $fix_output"
+set edits [expr {$fix_mode eq "func" ? [leaf_edits] : {}}]
+if {[dict size [dict remove $misses clock]] == 0 && [llength $edits] == 0} {
+    puts "eco1_fix: nothing to repair, $fix_input kept as $fix_output"
     file copy -force $build_dir/$fix_input.odb $build_dir/$fix_output.odb
     foreach suffix {typ slow fast} {
         file copy -force $build_dir/${fix_input}_$suffix.spef $build_dir/${fix_output}_$suffix.spef
@@ -190,35 +239,26 @@ take_snapshot
 remove_fillers
 start_incremental_route
 
-# New leaves out of the band gain or lose one padding stage, where that
-# brings their flops nearer the target. New stages are numbered on from the
-# first stage's.
-if {[dict exists $misses clock]} {
-    foreach inst [$block getInsts] {
-        if {[regexp {_eco_pad([0-9]+)_buf$} [$inst getName] -> number]} {
-            set clock_pad_serial [expr {max($clock_pad_serial, $number)}]
-        }
+# New padding stages are numbered on from the first stage's.
+foreach inst [$block getInsts] {
+    if {[regexp {_eco_pad([0-9]+)_buf$} [$inst getName] -> number]} {
+        set clock_pad_serial [expr {max($clock_pad_serial, $number)}]
     }
-    foreach leaf [change_cells] {
-        if {![string match eco1_clock_leaf_*_buf [$leaf getName]]} {
-            continue
+}
+foreach edit $edits {
+    lassign $edit action cell what
+    switch $action {
+        remove {
+            puts "eco1_fix: leaf $what, stage [$cell getName] taken out"
+            clock_remove_pad $cell
         }
-        set arrivals [lmap term [clock_loads $leaf] {clock_arrival $term}]
-        set early [tcl::mathfunc::min {*}$arrivals]
-        set late  [tcl::mathfunc::max {*}$arrivals]
-        if {$late > $clock_flop_latency + $clock_leaf_window} {
-            set pads [clock_pads_above $leaf]
-            if {[llength $pads] > 0} {
-                set stage [clock_stage_delay [lindex $pads 0]]
-                if {$early - $stage >= $clock_flop_latency - $clock_leaf_window} {
-                    puts [format "eco1_fix: leaf %s at %.3f to %.3f ns, a stage of %.3f ns taken out" [$leaf getName] \
-                        $early $late $stage]
-                    clock_remove_pad [lindex $pads 0]
-                }
-            }
-        } elseif {$early < $clock_flop_latency - $clock_leaf_window} {
-            puts [format "eco1_fix: leaf %s at %.3f to %.3f ns, a stage added" [$leaf getName] $early $late]
-            clock_pad_input $leaf 1
+        pad {
+            puts "eco1_fix: leaf $what, a stage added"
+            clock_pad_input $cell 1
+        }
+        resize {
+            puts "eco1_fix: leaf $what, resized to $clock_fast_buffer"
+            $cell swapMaster [$db findMaster $clock_fast_buffer]
         }
     }
 }
