@@ -50,8 +50,9 @@ $(ECO1_BUILD)/eco1.odb: $(BUILD)/final.odb $(ECO1_BUILD)/reports/eco1_changes.tx
 
 # Misses on the extraction go back to the repair, one mode a session.
 $(ECO1_BUILD)/eco1_fixed.odb: $(ECO1_BUILD)/eco1.odb $(ECO1_STAMPS)/fix.sum
-	ECO1_FIX_MODE=func $(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_fix_func.log flow/eco1_fix.tcl
-	ECO1_FIX_MODE=scan_shift $(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_fix_scan_shift.log flow/eco1_fix.tcl
+	ECO1_FIX_PASS=1 $(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_fix1.log flow/eco1_fix.tcl
+	ECO1_FIX_PASS=2 $(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_fix2.log flow/eco1_fix.tcl
+	ECO1_FIX_PASS=3 $(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_fix3.log flow/eco1_fix.tcl
 
 # The base's finish script writes the final views. It reads the stage that
 # its load_stage names, which the fixed database is linked as.

@@ -4,30 +4,38 @@
 
 # The extraction after the ECO's route only measures. A miss at a pin of the
 # change goes back to the repair, on the extracted wires, and the block is
-# routed and extracted again. The functional pass comes first and the scan
-# shift pass works on its result, since a second constraint file would add
-# to the first rather than replace it.
+# routed and extracted again. Each pass is a session of its own, since a
+# second constraint file would add to the first rather than replace it: the
+# functional mode, then scan shift, then the functional mode once more, so
+# that a hold repair in scan shift is judged in both modes. A pass with
+# nothing to repair passes its input on.
 source flow/load.tcl
 source flow/repair.tcl
 source flow/channels.tcl
 source flow/eco1_procs.tcl
 
-set fix_mode [expr {[info exists ::env(ECO1_FIX_MODE)] ? $::env(ECO1_FIX_MODE) : "func"}]
-switch -- $fix_mode {
-    func {
+set fix_pass [expr {[info exists ::env(ECO1_FIX_PASS)] ? $::env(ECO1_FIX_PASS) : 1}]
+switch -- $fix_pass {
+    1 {
+        set fix_mode   func
         set fix_input  eco1
-        set fix_output eco1_func
-        set fix_sdc    $sdc_func
+        set fix_output eco1_fix1
     }
-    scan_shift {
-        set fix_input  eco1_func
+    2 {
+        set fix_mode   scan_shift
+        set fix_input  eco1_fix1
+        set fix_output eco1_fix2
+    }
+    3 {
+        set fix_mode   func
+        set fix_input  eco1_fix2
         set fix_output eco1_fixed
-        set fix_sdc    $sdc_scan_shift
     }
     default {
-        error "eco1_fix: unknown mode '$fix_mode'"
+        error "eco1_fix: unknown pass '$fix_pass'"
     }
 }
+set fix_sdc [expr {$fix_mode eq "func" ? $sdc_func : $sdc_scan_shift}]
 puts "eco1_fix: $fix_mode, $fix_input to $fix_output"
 
 read_db $build_dir/$fix_input.odb
@@ -183,9 +191,11 @@ proc find_misses {} {
     return $misses
 }
 
-# New leaves out of the band gain or lose one padding stage, where that
-# brings their flops nearer the target, and a new leaf over the slew bound
-# takes the fast buffer. A miss at a leaf of the start is reported only.
+# New leaves out of the band gain or lose whole padding stages, as many as
+# bring their flops nearest the target while every flop stays in the band
+# where it can, and a new leaf over the slew bound takes the fast buffer. A
+# stage is measured where the leaf has one, 0.12 ns where it has none. A
+# miss at a leaf of the start is reported only.
 proc leaf_edits {} {
     global clock_flop_latency clock_leaf_window clock_trim_slew clock_fast_buffer
     set edits {}
@@ -196,16 +206,20 @@ proc leaf_edits {} {
         set arrivals [lmap term [clock_loads $leaf] {clock_arrival $term}]
         set early [tcl::mathfunc::min {*}$arrivals]
         set late  [tcl::mathfunc::max {*}$arrivals]
+        set pads  [clock_pads_above $leaf]
+        set stage [expr {[llength $pads] ? [clock_stage_delay [lindex $pads 0]] : 0.12}]
+        set label [format "%s at %.3f to %.3f ns" [$leaf getName] $early $late]
         if {$late > $clock_flop_latency + $clock_leaf_window} {
-            set pads [clock_pads_above $leaf]
-            if {[llength $pads] > 0} {
-                set stage [clock_stage_delay [lindex $pads 0]]
-                if {$early - $stage >= $clock_flop_latency - $clock_leaf_window} {
-                    lappend edits [list remove [lindex $pads 0] [format "%s at %.3f to %.3f ns" [$leaf getName] $early $late]]
-                }
+            set count [expr {min([llength $pads], int(floor(($late - $clock_flop_latency) / $stage + 0.5)))}]
+            while {$count > 0 && $early - $count * $stage < $clock_flop_latency - $clock_leaf_window} {
+                incr count -1
+            }
+            if {$count > 0} {
+                lappend edits [list remove [lrange $pads 0 [expr {$count - 1}]] $label]
             }
         } elseif {$early < $clock_flop_latency - $clock_leaf_window} {
-            lappend edits [list pad $leaf [format "%s at %.3f to %.3f ns" [$leaf getName] $early $late]]
+            set count [expr {max(1, int(floor(($clock_flop_latency - $early) / $stage + 0.5)))}]
+            lappend edits [list pad [list $leaf $count] $label]
         }
         set slew [tcl::mathfunc::max {*}[lmap term [clock_loads $leaf] {get_property [get_pins \
             "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max}]]
@@ -225,9 +239,9 @@ dict for {kind what} $misses {
 set edits [expr {$fix_mode eq "func" ? [leaf_edits] : {}}]
 if {[dict size [dict remove $misses clock]] == 0 && [llength $edits] == 0} {
     puts "eco1_fix: nothing to repair, $fix_input kept as $fix_output"
-    file copy -force $build_dir/$fix_input.odb $build_dir/$fix_output.odb
-    foreach suffix {typ slow fast} {
-        file copy -force $build_dir/${fix_input}_$suffix.spef $build_dir/${fix_output}_$suffix.spef
+    foreach suffix {.odb _typ.spef _slow.spef _fast.spef} {
+        file copy -force $build_dir/$fix_input$suffix $build_dir/$fix_output$suffix
+        file mtime $build_dir/$fix_output$suffix [clock seconds]
     }
     exit
 }
@@ -246,19 +260,22 @@ foreach inst [$block getInsts] {
     }
 }
 foreach edit $edits {
-    lassign $edit action cell what
+    lassign $edit action what label
     switch $action {
         remove {
-            puts "eco1_fix: leaf $what, stage [$cell getName] taken out"
-            clock_remove_pad $cell
+            foreach pad $what {
+                puts "eco1_fix: leaf $label, stage [$pad getName] taken out"
+                clock_remove_pad $pad
+            }
         }
         pad {
-            puts "eco1_fix: leaf $what, a stage added"
-            clock_pad_input $cell 1
+            lassign $what leaf count
+            puts "eco1_fix: leaf $label, $count stages added"
+            clock_pad_input $leaf $count
         }
         resize {
-            puts "eco1_fix: leaf $what, resized to $clock_fast_buffer"
-            $cell swapMaster [$db findMaster $clock_fast_buffer]
+            puts "eco1_fix: leaf $label, resized to $clock_fast_buffer"
+            $what swapMaster [$db findMaster $clock_fast_buffer]
         }
     }
 }
