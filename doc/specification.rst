@@ -524,6 +524,31 @@ clk_fec skew                               0.012 ns         0.009 ns         0.6
 Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, and every flop leaf
 and SRAM clock pin inside its band: the trunk report passes in func and scan_shift. The plan did not move.
 
+The base that the flow now rebuilds exactly (runs/repeat-1.rst) places its cells differently from route-10, and its trees
+came out differently. On run repeat-1a the eight leaves of one output-region net came at 2.54 to 2.62 ns with no padding of
+their own, and a history SRAM clock pin at 2.236 ns after two trim passes. The ECO fix stage now runs three passes, trims a
+net of leaves that are all early or all late as a whole with stages of its driver's master, splits a net of wholly late
+leaves between its driver and a twin, and is followed by the hold stage, which edits no clock cell. Run repeat-1c (commit
+e611694; trunk report on sign-off's extraction) gives:
+
+=====  ========  ========  ===============  ===============  ===============  ===============
+Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
+=====  ========  ========  ===============  ===============  ===============  ===============
+T_IN   1.07 ns   0.46 ns   2.32 to 2.49 ns  none             0.99 to 1.07 ns  none
+T_BUF  1.13 ns   0.49 ns   2.30 to 2.51 ns  2.09 to 2.13 ns  0.99 to 1.08 ns  0.89 to 0.91 ns
+T_TRL  0.79 ns   0.34 ns   2.30 to 2.49 ns  none             0.96 to 1.06 ns  none
+T_OUT  0.79 ns   0.34 ns   2.28 to 2.53 ns  2.10 to 2.15 ns  1.01 to 1.10 ns  0.92 to 0.98 ns
+=====  ========  ========  ===============  ===============  ===============  ===============
+
+=========================================  ===============  ===============  ===============
+Figure                                     Slow corner      Fast corner      Limit
+=========================================  ===============  ===============  ===============
+clk_core skew, flops and SRAM clock pins   0.433 ns         0.205 ns         0.6 ns
+clk_core insertion                         2.526 ns         1.099 ns         3.0 ns
+clk_cfg leaves against the clk_core mean   0.054 ns         0.016 ns         0.3 ns
+scan_clk skew in scan_shift                0.433 ns         0.211 ns         0.6 ns
+=========================================  ===============  ===============  ===============
+
 7.4 Modes
 ---------
 

@@ -42,6 +42,9 @@ route-8c   0d1992d   sign-off        +0.183    0.00       +0.051     0          
 route-8    68aae6b   SIGNOFF PASS    +0.346    0.00       +0.052     0           0      1.952
 route-9    53b6fc1   ECO fix, stop   +0.21     0.00       +0.03      0           n/a    n/a
 route-10   d12e5a3   SIGNOFF PASS    +0.367    0.00       +0.029     0           0      1.947
+repeat-1a  bda9654   SIGNOFF PASS    +0.248    0.00       +0.049     0           0      1.951
+repeat-1b  bda9654   route           -0.05     -0.11      -0.03      0           0      n/a
+repeat-1c  e611694*  SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.951
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -75,7 +78,11 @@ ECO fix stage (its row gives the route stage's extracted timing).
 Runs up to eco-1 have four ACS units; from place-9 on the block has two, on the outline fixed at 632 die steps. The route-2 row gives sign-off's figures, with extracted parasitics and propagated clocks, and DRC markers of
 the kit's main rules. Runs place-8 onwards use
 the netlist with vector ports (commit cca534a). Other overflow figures come from a probe of
-the global router with three congestion iterations.
+the global router with three congestion iterations. runs/repeat-1.rst records
+repeat-1a and repeat-1b, two fresh clones of one commit built side by side, whose stage outputs match from synthesis to the
+route (repeat-1b's row gives the flow's own figures at the end of its route stage), and repeat-1c, which is repeat-1a's
+build continued by make from the ECO fix stage at commit e611694 after four trials there (marked * because its earlier
+stages were built at bda9654, whose files for those stages are the same): it is signed off with every own check passing.
 
 Run place-2 keeps the SRAM channels clear with soft blockages (runs/cts-1_grt-1.rst, section 4). Its worst paths end in the
 state file (u_state_file.banks[*].states[*].value[29]), the add-compare-select stage S5 of the survivor loop, which
