@@ -71,3 +71,9 @@ $(ECO1_BUILD)/reports/eco1_cells.txt: $(ECO1_BUILD)/final.odb flow/eco1_report.t
 	$(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1_report.log flow/eco1_report.tcl
 
 endif
+
+# The frozen start's exceptions, written from the cell report of a run on the
+# base that make rebuilds, and committed with their generator.
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_BUILD)/reports/eco1_cells.txt scripts/eco1_frozen.py
+	python3 scripts/eco1_frozen.py $< signoff/$(DESIGN)_eco1.frozen.toml

@@ -54,6 +54,32 @@ dict for {name state} $before {
     }
 }
 
+# Clock cells of the start whose loads changed: the parents of new leaves.
+proc clock_load_names {chosen name} {
+    set inst [$chosen findInst $name]
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+                lappend names [[$load getInst] getName]
+            }
+        }
+    }
+    return [lsort $names]
+}
+
+dict set lists sinks {}
+dict for {name state} $before {
+    if {[dict exists $after $name]
+            && [clock_load_names $start $name] ne [clock_load_names $block $name]} {
+        dict lappend lists sinks $name
+    }
+}
+
 set fill_before 0
 set fill_after 0
 foreach inst [$start getInsts] {
@@ -112,7 +138,7 @@ foreach net [$start getNets] {
 # ----------------------------------------------------------------------------
 set handle [open $report_dir/eco1_cells.txt w]
 puts $handle [format "%-8s %s" Change Cell]
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized moved sinks} {
     foreach name [lsort -dictionary [dict get $lists $kind]] {
         puts $handle [format "%-8s %s" $kind $name]
     }
@@ -124,6 +150,7 @@ set figures [list \
     cells_removed [llength [dict get $lists removed]] \
     cells_resized [llength [dict get $lists resized]] \
     cells_moved   [llength [dict get $lists moved]] \
+    clock_parents [llength [dict get $lists sinks]] \
     nets_rerouted $rerouted \
     nets_new      $routed_new \
     nets_removed  $nets_removed \
