@@ -23,9 +23,9 @@ reason = \"\"\"\\
 The first ECO adds STALLS and changes the ID. New cells carry the prefix eco1_ (copied gates, ties, new clock leaves with \\
 their padding, repair buffers). The new flops keep their register names and are the clock tree's new sinks. The removed \\
 cells are the old read multiplexer and the buffers in front of it, which the copied cone replaces. Resized and moved \\
-cells are start cells on the change's nets that the repair resized, each moved only where its new master overlapped. The \\
-clock cells listed under their own heading are the parents of the new leaves, whose loads grew. Fill is taken out before \\
-the change and put back after it.\"\"\"
+cells are start cells on the change's nets that the repair resized, each moved only where its new master overlapped. Fill, \\
+which the ECO takes out and puts back, and the clock cells that gained a new leaf as a load are not changes to the frozen \\
+check and are not listed.\"\"\"
 """
 
 
@@ -58,9 +58,7 @@ def main():
     groups = [
         ("New cells of the change", ["eco1_*"]),
         ("New flops, the new clock sinks", sorted(n for n in names["added"] if not n.startswith("eco1_"))),
-        ("Fill", ["FILLER_*"]),
         ("Start cells resized or moved by the repair", sorted(set(names["resized"]) | set(names["moved"]))),
-        ("Clock parents of the new leaves", sorted(names["sinks"])),
         ("Removed: the old read multiplexer", sorted(names["removed"])),
     ]
 
