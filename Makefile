@@ -242,12 +242,13 @@ signoff-base: finish
 	exit $$status
 
 # The ECO's own checks and views are built from its database by the base's
-# rules, with the base's stages switched off.
-signoff-eco1: $(ECO1_BUILD)/final.odb
+# rules, with the base's stages switched off. The idle-power check simulates
+# the patched copy's bench, which expects the ECO's ID and STALLS.
+signoff-eco1: $(ECO1_BUILD)/final.odb eco1-source
 	@status=0; \
 	signoff run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)_eco1 \
-	    own-checks clock-slew check-views || status=1; \
+	$(MAKE) --no-print-directory -k CHECKS_ONLY=1 BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)_eco1 \
+	    IDLE_BENCH=$(ECO1_DIR)/tb/natoma_bdm_tb.sv own-checks clock-slew check-views || status=1; \
 	exit $$status
 
 # Sign-off's slack check on the ECO's routed database from before its antenna

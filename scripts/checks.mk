@@ -16,6 +16,7 @@ TRUNK_SPEF       ?= $(SIGNOFF_OUT)/parasitics
 TRUNK_FAULT_DB   ?= $(BUILD)/cts.odb
 IDLE_DB          ?= $(BUILD)/final.odb
 IDLE_SPEF        ?= $(BUILD)/final.spef
+IDLE_BENCH       ?= tb/natoma_bdm_tb.sv
 IR_DB            ?= $(BUILD)/final.odb
 GDS              ?= $(BUILD)/final.gds
 
@@ -54,7 +55,7 @@ check-trunk: $(TRUNK_DB) doc/specification.rst
 	exit $$status
 
 check-idle: $(IDLE_DB)
-	THREADS=$(CHECK_THREADS) CHECK_WORK=$(CHECKS)/idle scripts/idle_ratio.sh $(IDLE_DB) $(IDLE_SPEF)
+	THREADS=$(CHECK_THREADS) CHECK_WORK=$(CHECKS)/idle IDLE_BENCH=$(IDLE_BENCH) scripts/idle_ratio.sh $(IDLE_DB) $(IDLE_SPEF)
 
 check-ir-em: $(IR_DB)
 	python3 scripts/check_ir_em.py --signoff $(SIGNOFF_OUT) --odb $(IR_DB) --work $(CHECKS)/ir_em

@@ -7,6 +7,7 @@ set -u
 database=${1:-build/natoma_bdm/final.odb}
 spef=${2:-build/natoma_bdm/final.spef}
 work=${CHECK_WORK:-build/natoma_bdm/checks/idle}
+bench=${IDLE_BENCH:-tb/natoma_bdm_tb.sv}
 limit=${CHECK_TIMEOUT:-3600}
 threads=${THREADS:-4}
 scope=power_top/bench/dut/u_netlist
@@ -20,6 +21,7 @@ fail() {
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -f "$database" ] || fail "missing $database"
+[ -f "$bench" ] || fail "missing $bench"
 [ "$spef" = "-" ] || [ -f "$spef" ] || fail "missing $spef"
 for tool in openroad yosys verilator python3 timeout; do
     command -v $tool >/dev/null || fail "no $tool"
@@ -110,7 +112,7 @@ EOF
     timeout "$limit" verilator --binary --timing --trace-saif -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
         --top-module power_top -Mdir "$work/obj" -o power_sim "$work/trace_nets.vlt" \
-        "$work/power_top.sv" tb/natoma_bdm_tb.sv "$work/natoma_bdm_wrapper.v" "$work/natoma_bdm_netlist.v" \
+        "$work/power_top.sv" "$bench" "$work/natoma_bdm_wrapper.v" "$work/natoma_bdm_netlist.v" \
         "$work/liberty_cells.v" "$work/clock_gates.v" $srams > "$work/build.log" 2>&1 \
         || fail "verilator failed, see $work/build.log"
 
