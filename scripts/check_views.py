@@ -9,7 +9,8 @@ import re
 import sys
 
 DESIGN = "natoma_bdm"
-BUILD = "build/" + DESIGN
+# The database's own DEF is the reference, in the build that make names.
+BUILD = os.environ.get("FLOW_BUILD_DIR", "build/" + DESIGN)
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
 KIT_LEFS = [
     os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
