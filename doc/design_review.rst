@@ -138,3 +138,9 @@ E1-3   medium    A new leaf buffer on the tap net reaches its flops near     New
                  1.0 ns against the band of 2.40 +/- 0.15 ns, and skew       of the same always-on tree and are padded by whole stages   scan_shift at both corners
                  rises to about 1.5 ns                                       into the band; the frozen check names them as exceptions
 =====  ========  ==========================================================  ==========================================================  ==============================================
+
+Run eco1-1, the ECO on the rebuilt base's database (runs/eco1-1.rst), gave the covers above: sign-off's slack passed in
+func and scan_shift at every corner, and the scan shift simulation passed through all eight chains with chain 7 at 762
+flops (E1-1); the electrical, placement and routing checks passed (E1-2); the trunk report passed in func and scan_shift at
+both corners, with the new flops clocked at 2.372 to 2.444 ns on the flow's extraction (E1-3). That run is a development
+run in the clone that built its start, not the clean-clone run of the release.

@@ -45,6 +45,7 @@ route-10   d12e5a3   SIGNOFF PASS    +0.367    0.00       +0.029     0          
 repeat-1a  bda9654   SIGNOFF PASS    +0.248    0.00       +0.049     0           0      1.951
 repeat-1b  bda9654   route           -0.05     -0.11      -0.03      0           0      n/a
 repeat-1c  e611694*  SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.951
+eco1-1     bdbb5d4*  sign-off, ECO   +0.248    0.00       +0.051     0           0      1.954
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -82,7 +83,8 @@ the global router with three congestion iterations. runs/repeat-1.rst records
 repeat-1a and repeat-1b, two fresh clones of one commit built side by side, whose stage outputs match from synthesis to the
 route (repeat-1b's row gives the flow's own figures at the end of its route stage), and repeat-1c, which is repeat-1a's
 build continued by make from the ECO fix stage at commit e611694 after four trials there (marked * because its earlier
-stages were built at bda9654, whose files for those stages are the same): it is signed off with every own check passing.
+stages were built at bda9654, whose files for those stages are the same): it is signed off with every own check passing. runs/eco1-1.rst records the first functional ECO on repeat-1c's database in the same clone (marked * for
+that reason): sign-off failed only the frozen check, on its exceptions, and the ECO's goal on rerouted nets.
 
 Run place-2 keeps the SRAM channels clear with soft blockages (runs/cts-1_grt-1.rst, section 4). Its worst paths end in the
 state file (u_state_file.banks[*].states[*].value[29]), the add-compare-select stage S5 of the survivor loop, which

@@ -8,14 +8,19 @@ Survivor history goes to six 256x64 SRAMs. The output stage traces the winning p
 and sends soft I/Q with hard decisions through an asynchronous FIFO to the decoder. An AXI4-Lite register file holds the loop
 gain and step cost and reads the counters.
 
-The block is **signed off**: run `route-10`, one uninterrupted `make signoff` in a clean clone at commit d12e5a3 (1 h 33 min
-on eight threads), took the full-size block (65,393 synthesized cells, ten SRAMs) from synthesis through the planned clock
-trunk, routing, a two-pass ECO, a two-pass ECO fix stage and GDS, and `signoff run --record` on it ended **SIGNOFF PASS**
-with 28 checks passing, among them slack, clocks, electrical, antenna, drc, lvs, ir, power, equiv, gatesim and crossings, in
-both modes at every corner. Setup has 0.367 ns to spare at the slow corner, also on the ECO's database before its antenna
-rounds, and hold 0.029 ns at the fast. Every one of the project's own checks passed in the same run, the trunk report
-against the clock plan among them: the history SRAM clock pins, 0.164 ns past their band in release 1.2, now lie at 2.061
-to 2.149 ns against 2.10 +/- 0.10 ns.
+The signed-off block is **release 1.3**: run `route-10`, one uninterrupted `make signoff` in a clean clone at commit d12e5a3,
+took the full-size block (65,393 synthesized cells, ten SRAMs) from synthesis to GDS and ended **SIGNOFF PASS** with every
+own check passing (runs/route-10.rst). Since then the flow rebuilds the same database from the same files (runs/repeat-1.rst),
+its last clock edit is followed by a hold stage on its own extraction, and the base that main now rebuilds was signed off
+again: run `repeat-1c` at commit e611694 ended SIGNOFF PASS with 28 checks passing and every own check and view check
+passing. That base is the frozen start of the first functional ECO (the STALLS counter at 0x24 and ID 0x4E420101,
+interface description section 4.2), whose patches, bench, layout script and sign-off configuration are in place. A
+development run of the ECO on repeat-1c's database (`eco1-1`, runs/eco1-1.rst) passed 27 of sign-off's checks. It failed
+the frozen check on five exceptions that matched no change (the generator now leaves them out, and the frozen check then
+passes on the same database) and the ECO's own goal on rerouted nets (1,566 against 1,500, in `signoff/pending`). Every own
+check and view check passed on the ECO's database, three of them only when rerun after fixes to the checks' inputs (the
+idle check's bench, the view checks' reference DEF). The run that builds the ECO from a clean clone and signs it off (`route-11`) has not been made, so
+release 1.4 is not yet claimed.
 
 ![Placed cells of natoma_bdm by region, with the clk_core trunk](runs/natoma_bdm_layout.png)
 
@@ -26,67 +31,80 @@ spine runs in black from the south pin, and the heads of the regional trees are 
 
 ## Targets and results
 
-Unless the run column says otherwise, the figures come from run `route-10`, one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone at commit d12e5a3 (runs/route-10.rst). The utilization row was not read again on
-route-10, whose stages up to the ECO run the same files as route-8's. Runs are listed in `runs/index.rst`, and
-sign-off's figures of that run are in `runs/signoff.csv`.
+Unless the run column says otherwise, the figures come from run `repeat-1c`, the base that main rebuilds, signed off with
+`make signoff-base THREADS=8 SIGNOFF_FLAGS=--record` at commit e611694 on repeat-1a's build, continued by make from the ECO
+fix stage (runs/repeat-1.rst). Release 1.3's figures (run `route-10`) are in runs/route-10.rst. Runs are listed in
+`runs/index.rst`, and sign-off's figures of repeat-1c are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, 512-symbol bursts | >= 16.5 Msymbol/s (N = 2, one symbol per 8 cycles) | 16.63 Msymbol/s | bench `workload` |
 | Mixed lengths (bench mixed case) | stated in specification 5.3 | 13.57 Msymbol/s (model 13.57) | bench `mixed` |
 | ACS units | 2 to 4 accepted, nearest the planned size | 2 | specification section 1 |
-| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `route-10` sign-off |
-| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-10` |
+| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `repeat-1c` sign-off |
+| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `repeat-1c` |
 | Utilization over the core (cells and macros) | | 58.6% | `route-8` sign-off placement |
 | Testbench runs | 12 pass | 12 pass | signoff `bench` |
 | Mutants | 26/30 and 14/20 | 29/30 and 18/20 (3 survivors listed) | signoff `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
-| Global-route overflow | 0 | 0 (global route stops on any overflow) | `route-10` |
-| Detailed-route violations | 0 | 0 | `route-10` route, ECO and slew fix |
-| DRC (main rules), LVS | clean | clean | `route-10` sign-off |
-| Antenna | no net over the ratio | 0 nets over | `route-10` sign-off |
-| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.367 ns (+0.367 ns before the ECO's antenna rounds) | `route-10` sign-off, `make slack-pre-antenna` |
-| Hold, func, every corner | >= 0 | +0.029 ns | `route-10` sign-off |
-| Hold, scan_shift, every corner | >= 0 | +0.029 ns | `route-10` sign-off |
-| Slew and capacitance (Liberty) | none over | none over | `route-10` sign-off |
-| Clock-pin slew at typical | <= 150 ps | 93.1 ps (route-7: 146.6 ps, route-8: 97.0 ps) | `route-10` sign-off |
-| Port register skew, clk_core | <= 0.5 ns | 0.087 ns | `route-10` sign-off |
-| clk_core insertion delay | <= 3.0 ns | 2.523 ns slow, 1.126 ns fast | `route-10` trunk report |
-| clk_core skew over all regions | <= 0.6 ns | 0.462 ns slow, 0.251 ns fast | `route-10` trunk report |
-| scan_clk skew in scan_shift | <= 0.6 ns | 0.462 ns slow, 0.250 ns fast | `route-10` trunk report |
-| Built trunk against its plan | taps and leaves as in specification 7.3 | pass in func and scan_shift: flop leaves 2.279 to 2.523 ns, SRAM clock pins 2.061 to 2.149 ns (route-8: 2.160 to 2.364 ns) | `route-10` trunk report |
-| clk_cfg against the clk_core leaves | within 0.3 ns | 0.033 ns slow, 0.022 ns fast | `route-10` trunk report |
-| Static IR drop | <= 2% per rail | 0.215% on the worst rail (VSS) | `route-10` sign-off |
-| Power, sustained workload (typical) | | 74.0 mW | `route-10` sign-off |
-| Idle ratio | <= 15% | 7.52% (idle 5.62 mW, workload 74.68 mW, 100% of pins annotated) | `route-10` own check |
-| DC electromigration, IR (own check) | limits met | pass: drop 0.132% VDD, 0.215% VSS, worst current 24% of its limit | `route-10` own check |
-| Scan shift through every chain | 8 chains | 8 of 8 | `route-10` own check |
-| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-10` own check |
-| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database (route-7: 744) | `route-10` floorplan check |
-| Detoured signal nets after the route stage | | 11 over 2.5 times their half-perimeter and 400 um, 9 with a pin in a channel (route-7: 89 and 83, route-8: 25 and 9) | `route-10` `make detour-report` |
-| Clock-pin slew, own report with the SRAM clock pins, every corner | | 155.2 ps slow, 99.9 ps typical, 68.6 ps fast, at a history SRAM clock pin (route-8: 144.3, 100.1, 73.8 ps) | `route-10` `make clock-slew` |
-| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-10` own check |
-| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-10` `make check-views` |
+| Same files, same database | every stage equal up to the route | 17 of 17 checksums equal (synthesis to route) | `repeat-1a` against `repeat-1b` |
+| Global-route overflow | 0 | 0 (global route stops on any overflow) | `repeat-1a` |
+| Detailed-route violations | 0 | 0 | `repeat-1c` sign-off |
+| DRC (main rules), LVS | clean | clean | `repeat-1c` sign-off |
+| Antenna | no net over the ratio | 0 nets over | `repeat-1c` sign-off |
+| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.248 ns (+0.248 ns before the ECO's antenna rounds) | `repeat-1c` sign-off, `make slack-pre-antenna` |
+| Hold, func, every corner | >= 0 | +0.069 ns (flow's hold stage after the last clock edit: +0.051 ns) | `repeat-1c` sign-off, `reports/eco_hold_func.txt` |
+| Hold, scan_shift, every corner | >= 0 | +0.051 ns (flow's hold stage: +0.051 ns) | `repeat-1c` sign-off, `reports/eco_hold.txt` |
+| Slew and capacitance (Liberty) | none over | none over | `repeat-1c` sign-off |
+| Clock-pin slew at typical | <= 150 ps | 100.6 ps (route-10: 93.1 ps) | `repeat-1c` sign-off |
+| Port register skew, clk_core | <= 0.5 ns | 0.262 ns | `repeat-1c` sign-off |
+| clk_core insertion delay | <= 3.0 ns | 2.526 ns slow, 1.099 ns fast | `repeat-1c` trunk report |
+| clk_core skew over all regions | <= 0.6 ns | 0.433 ns slow, 0.205 ns fast | `repeat-1c` trunk report |
+| scan_clk skew in scan_shift | <= 0.6 ns | 0.433 ns slow, 0.211 ns fast | `repeat-1c` trunk report |
+| Built trunk against its plan | taps and leaves as in specification 7.3 | pass in func and scan_shift: flop leaves 2.278 to 2.526 ns, SRAM clock pins 2.093 to 2.150 ns (repeat-1a: fail, to 2.615 and 2.236 ns) | `repeat-1c` trunk report |
+| clk_cfg against the clk_core leaves | within 0.3 ns | 0.054 ns slow, 0.016 ns fast | `repeat-1c` trunk report |
+| Static IR drop | <= 2% per rail | 0.175% on the worst rail (VSS) | `repeat-1c` sign-off |
+| Power, sustained workload (typical) | | 74.3 mW | `repeat-1c` sign-off |
+| Idle ratio | <= 15% | 7.49% (idle 5.61 mW, workload 74.94 mW, 100% of pins annotated) | `repeat-1c` own check |
+| DC electromigration, IR (own check) | limits met | pass: drop 0.133% VDD, 0.175% VSS, worst current 27% of its limit | `repeat-1c` own check |
+| Scan shift through every chain | 8 chains | 8 of 8 | `repeat-1c` own check |
+| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `repeat-1c` own check |
+| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database | `repeat-1c` floorplan check |
+| Detoured signal nets after the route stage | | 23 over 2.5 times their half-perimeter and 400 um, 13 with a cell in a channel (route-10: 11 and 9) | `repeat-1c` `make detour-report` |
+| Clock-pin slew, own report with the SRAM clock pins, every corner | | 169.7 ps slow, 113.3 ps typical, 81.1 ps fast, at a history SRAM clock pin (route-10: 155.2, 99.9, 68.6 ps) | `repeat-1c` `make clock-slew` |
+| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `repeat-1c` own check |
+| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `repeat-1c` `make check-views` |
 
 ## Status
 
-`make signoff` chains every stage, the `signoff` command, the project's own checks and the view checks, and runs the own
-checks whatever the verdict. It then runs sign-off's slack check on the ECO's database from before its antenna rounds, the
-detour report of the route stage and the clock-pin slew report at each corner. Run `route-10` was one such invocation in
-a clean clone with an empty build folder, started once (1 h 33 min wall clock), and it ended with make's status 0: sign-off,
-every own check and every view check passed. Its sign-off figures are in `runs/signoff.csv`, written by
-`signoff run --record` on that database.
+`make signoff` builds the base from a clean checkout and signs it off (`make signoff-base`: the `signoff` command, the
+project's own checks, the view checks, sign-off's slack check on the ECO's database before its antenna rounds, the detour
+report and the clock-pin slew report), then builds the first functional ECO on the base's final database and signs that
+off with its own configuration and the same own checks and view checks on the ECO's database (`make signoff-eco1`). Own
+checks run whatever the verdict, and the target fails if any verdict or check failed.
 
-Changes since route-8 (runs/route-10.rst), all in the ECO and the ECO fix stage:
+Base runs since release 1.3 (runs/repeat-1.rst):
 
-- The ECO balances each SRAM branch on its own against the SRAM band of specification 7.3 (2.10 +/- 0.10 ns), not the flop
-  window. It takes the branch's padding out, hangs the SRAM chains on a spine of nets of at most 450 um, and pads each
-  chain below its first buffer, so that the spine's nets keep their pins.
-- The ECO fix stage runs in two passes, each on the extraction of the database before it. Each trims every SRAM clock pin
-  more than 0.05 ns from 2.10 ns, and any flop leaf more than 0.13 ns from 2.40 ns, on that pin's or leaf's own nets only;
-  the first pass lays again a spine net routed over 1.25 times its span.
-- Trials on route-8's route database, and route-9, a clean run stopped in its ECO fix stage, are recorded with route-10.
+- The stages up to the route differed between runs of the same files from the first legalization on. The channels'
+  residents reached the legalizer's fence groups sorted by their handles, that is in memory-address order. They are now
+  kept in the database's order, and two fresh clones of one commit built side by side gave equal DEFs and netlists at every
+  stage from synthesis to the route (`make stage-digest`, `make check-repeat`).
+- A hold stage follows the ECO fix stage, whose clock trims are the last clock edits. It reads hold on the extraction of
+  those edits, repairs data paths in each mode, routes and extracts again (`reports/eco_hold*.txt`). On repeat-1c it read
+  func hold +0.012 ns at the fast corner, inserted 11 hold buffers and read +0.051 ns after; sign-off read +0.069 ns in func
+  and +0.051 ns in scan_shift.
+- The ECO fix stage runs three passes. A net of leaves that are all early or all late with no padding of their own is
+  padded or unpadded as a whole, with stages of its driver's master, and a net of wholly late leaves is split between its
+  driver and a twin. repeat-1a (commit bda9654), signed off but with the trunk report failing (output-region flops to
+  2.615 ns, a history SRAM pin at 2.236 ns), was continued by make from the ECO fix stage through four trials to
+  repeat-1c (commit e611694), whose trunk report passes.
+
+The first functional ECO (plan of the change in doc/specification.rst and the interface description) is made by patches in
+`eco/eco1/` that `make eco1-source` applies to a copy under `build/eco1`, and by `make eco1`, a scripted stage on the base's
+final database: cone copy from the patched copy's synthesis, scan splice in the always-on clk_core segment, new leaves one
+level above the leaves padded into the band, repair on estimates of new and touched cells, incremental route, antennas and
+fill, then extraction passes that only measure and send a miss back to the repair. CI runs the patched copy's function
+checks (`make ci-eco1`).
 
 The project's own checks are the scan shift simulation, the four-state reset check, the trunk report against specification
 section 7.3, the idle-power ratio, the IR and current-density check, the TopMetal2 check and the floorplan check on the final
@@ -96,35 +114,48 @@ the floorplan check in CI. The hand-off views are checked by reading each back (
 
 ## Release
 
-**Release 1.3.** `signoff run signoff/natoma_bdm.toml --release` was run on the database of run `route-10` that
-`make signoff` built from a clean clone, with the checkout at commit d12e5a3, and ended:
+**Release 1.3** is the signed-off block. `signoff run signoff/natoma_bdm.toml --release` was run on the database of run
+`route-10` that `make signoff` built from a clean clone, with the checkout at commit d12e5a3, and ended:
 
     SIGNOFF PASS natoma_bdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Release 1.3 replaces release 1.2 (run `route-8`, commit 68aae6b), whose history SRAM clock pins missed their band. The
-hand-off views (`make views`) are built from route-10's database and each is read back by `make check-views`. No item of
-sign-off or of the project's own checks is open, and the pending list (`signoff/pending`) is gone.
+Its hand-off views were built from route-10's database. The base that main rebuilds now differs from route-10's database
+(its legalization order, hold stage and clock trims changed); repeat-1c signed it off again, but no release run was made on
+it. Release 1.4 will be the ECO's database, once one `make signoff` from a clean clone (run route-11) ends SIGNOFF PASS for
+both configurations with every own check passing.
 
 ## Known weaknesses
 
-Narrow margins on route-10: hold has 0.029 ns at the fast corner, in func and scan_shift alike, from buffers[0]'s write
-address register to its SRAM's A_ADDR[4] (route-8: 0.052 ns at an output port). The burst buffer SRAM clocks now come at
-2.12 to 2.14 ns, nearer their planned 2.10 ns than route-8's 2.01 to 2.05 ns, and the ECO's hold repair ran before the ECO
-fix stage added their last stage. The worst clock-pin slew that the own report finds, with the SRAM clock pins included, is
-155.2 ps at the slow corner and 99.9 ps at typical, at a history SRAM clock pin (sign-off judges typical only, 93.1 ps over
-the flops).
+Hold margins on repeat-1c: +0.051 ns at the fast corner in scan_shift and +0.069 ns in func (route-10: +0.029 ns). The hold
+stage repairs to a margin of 0.05 ns on the flow's extraction, which read +0.051 ns in both modes after its repair. The worst
+clock-pin slew at typical is 100.6 ps (route-10: 93.1 ps), and the own report, with the SRAM clock pins, reads 169.7 ps at
+the slow corner at history SRAM 4's clock pin.
 
-The ECO's timer reads its new clock nets with no wire, so the ECO pads the SRAM chains on early readings and the ECO fix
-stage corrects them on extractions; its second pass's edits are not measured again before the trunk report. In route-10 the
-history spine's first net came out at 905 um for a span of 605 um and again at 909 um when laid again. The stages up to the
-route do not repeat exactly between runs of the same files at the fixed thread count (global route TNS -13.78, -14.37 and
--17.05 ns in route-8, route-9 and route-10).
+The ECO fix stage's third pass makes the last clock edits, which no later pass trims: on repeat-1c it added one stage to an
+output-region leaf net on its reading of 2.214 to 2.270 ns, and the trunk report after it read every flop leaf inside its
+band (2.278 to 2.526 ns over the output region). The history SRAM branch's spine net was routed over 1,298 um for a span of
+598 um in repeat-1a, and over 1,314 um when laid again; the trims make up for it, but the route itself was not improved.
 
-The route stage leaves 11 signal nets over 2.5 times their half-perimeter and 400 um (route-7: 89, route-8: 25). Nine have a
-pin in a channel: six read register outputs of history macros 4 and 5, and three nets
-driven by repair buffers (wire28972, wire29174, wire29814). Buffers that serve only a channel's own cells count as the channel's cells, which widens
-the plan's list (read register, tie cells, hold buffers); moving them out piled them beside and below the history column
-in route-8a and route-8b.
+The stages after the route (ECO, ECO fix, hold, finish) were not built twice from one commit: their repeatability rests on
+the same legalization fix and their fixed thread count, not on a comparison.
+
+The first ECO, as run in eco1-1:
+
+- Synthesis maps the new read multiplexer differently from the old, so the cone copy replaces the whole of it: 570 gates
+  copied and 528 removed for a change of 33 flops and one read leg.
+- The stall event register was placed among the counters at (687, 1391) um, not beside the west port registers as the plan
+  of the change puts it; its path from s_axis_tvalid meets timing there.
+- The scan splice comes after the new cells are placed, since the stitch's order needs their places; the plan lists it
+  before. The new flops sit between flops of chain 7's always-on clk_core segment.
+- The extraction passes' repair branch found nothing to repair in eco1-1; it was run once only with forced misses on a
+  development database.
+- The ECO's stages were not built twice, and eco1-1 ran in the clone that built its start, not from a clean clone.
+
+The route stage leaves 23 signal nets over 2.5 times their half-perimeter and 400 um on repeat-1c, 13 of them with a cell in
+a channel (route-10: 11 and 9, route-7: 89). Their classes were read on route-10 (read register outputs of history macros 4
+and 5, and nets driven by repair buffers) and not again on repeat-1c. Buffers that serve only a channel's own cells count as
+the channel's cells, which widens the plan's list (read register, tie cells, hold buffers); moving them out piled them beside
+and below the history column in route-8a and route-8b.
 
 The last mutant draw left three mutants alive, none with an effect at a port:
 
@@ -133,6 +164,10 @@ The last mutant draw left three mutants alive, none with an effect at a port:
 | `bdm_burst_buffer.v:127`, buffer 3 read enable stuck at 1 | the extra reads repeat the last address, so the registered word does not change |
 | `bdm_sram_256x64.v:46`, history read flag stuck at 1 | the macro holds its output, and the word is taken only the cycle after a real read |
 | `bdm_history.v:71`, second free macro | slot 1's grant comes one cycle late only when slot 0 asks in the same cycle, at least six cycles before slot 1 needs it |
+
+The ECO's patched copy has its own draw in CI. It leaves the same three alive. Scheduler mutant 107 (the rank compare at
+buffer 1), which the base's bench catches only in its reset_fec run, slipped through once the ECO bench's STALLS reads moved
+that run's timing; a third order round (eco/eco1/tb.patch) now holds two waiting bursts in buffers 3 and 1 and catches it.
 
 What sign-off's own notes on the signed-off run say, in plain words:
 
@@ -171,12 +206,16 @@ Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the flow through placement with its checks (the floorplan check on the global placement and on the placed block, with its negative test), the early sign-off |
+| `make ci` | the test command: function checks with coverage and mutants, the flow through placement with its checks (the floorplan check on the global placement and on the placed block, with its negative test), the early sign-off, and the first ECO's function checks on its patched copy (`make ci-eco1`) |
 | `make bench` | the bench through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, placement |
-| `make cts global_route route eco finish` | clock tree with scan-shift hold repair, global route, detailed route with antenna rounds, ECO (clock balance on the extraction, repair, a scan_shift hold pass, antenna rounds, then a buffer on any net still over the slew limit), final database |
+| `make cts global_route route eco finish` | clock tree with scan-shift hold repair, global route, detailed route with antenna rounds, ECO (clock balance on the extraction, repair, a scan_shift hold pass, antenna rounds), the ECO fix stage (slew buffers and clock trims in three passes on extractions), the hold stage (hold on the last clock edit's extraction, one pass a mode), final database |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF at slow and fast, one SDC for each mode; `make check-views` reads each back |
-| `make signoff` | everything from a clean checkout, then `signoff run`, the project's own checks, the view checks, sign-off's slack check on the ECO's database before its antenna rounds (`make slack-pre-antenna`), the detour report of the route stage (`make detour-report`) and the clock-pin slew at each corner (`make clock-slew`) |
+| `make signoff` | everything from a clean checkout: `make signoff-base` (the base, `signoff run`, the own checks, the view checks, `make slack-pre-antenna`, `make detour-report`, `make clock-slew`), then `make signoff-eco1` (the first ECO on the base's final database, `signoff run signoff/natoma_bdm_eco1.toml`, the same own checks, clock-pin slew and view checks on the ECO's database) |
+| `make eco1-source`, `make eco1` | the patched copy under `build/eco1`; the ECO's synthesis, netlist comparison, layout stage, extraction passes and final views under `build/natoma_bdm_eco1` |
+| `make ci-eco1` | the patched copy's function checks (lock, design, bench, coverage, mutants) and the STALLS wrap bench with its negative test |
+| `make eco1-frozen` | writes the ECO's frozen exceptions (`signoff/natoma_bdm_eco1.frozen.toml`) from its cell report |
+| `make stage-digest`, `make check-repeat REPEAT_DIGEST=...` | checksums of every stage's DEF and netlist up to the route, and their comparison with another build's (negative test `make selftest-repeat`) |
 | `make picture` | the layout picture above from the final database |
 | `python3 -m model.bdm_model` | self-test of the reference model |
 | `python3 model/scheduler_model.py` | the cycle-level scheduler model behind the rates of specification section 5.3 |
