@@ -95,4 +95,4 @@ eco1-wrap-fault:
 # ----------------------------------------------------------------------------
 ci-eco1: $(ECO1_DIR)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco1-function
-	$(MAKE) --no-print-directory check-eco1-wrap selftest-eco1-wrap
+	$(MAKE) --no-print-directory check-eco1-wrap selftest-eco1-wrap selftest-eco1-match

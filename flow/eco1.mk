@@ -26,6 +26,7 @@ ifndef CHECKS_ONLY
 # synthesis reruns whenever its RTL may have changed.
 $(ECO1_STAMPS)/synth.sum:  $(ECO1_DIR)/design.json $(ECO1_DIR)/stamps/source.sum flow/synth.tcl $(COMMON) FORCE ; $(STAMP)
 $(ECO1_STAMPS)/diff.sum:   flow/eco1_diff.tcl $(COMMON) FORCE ; $(STAMP)
+$(ECO1_STAMPS)/match.sum:  flow/eco1_match.tcl flow/eco1_match.py $(COMMON) FORCE ; $(STAMP)
 $(ECO1_STAMPS)/eco1.sum:   flow/eco1.tcl flow/clock_eco.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(ECO1_STAMPS)/fix.sum:    flow/eco1_fix.tcl flow/clock_eco.tcl flow/repair.tcl flow/channels.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
 $(ECO1_STAMPS)/finish.sum: flow/finish.tcl $(LOADER) $(SDC) FORCE ; $(STAMP)
@@ -44,8 +45,13 @@ $(ECO1_BUILD)/synth.v: $(ECO1_STAMPS)/synth.sum
 $(ECO1_BUILD)/reports/eco1_changes.txt: $(BUILD)/synth.v $(ECO1_BUILD)/synth.v $(ECO1_STAMPS)/diff.sum
 	$(ECO1_ENV) $(YOSYS) -l $(ECO1_LOGS)/eco1_diff.log -c flow/eco1_diff.tcl
 
+# Nets of the changed cones that a start net computes, proved, which the
+# ECO takes from the start rather than copying.
+$(ECO1_BUILD)/reports/eco1_matches.txt: $(BUILD)/synth.v $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/reports/eco1_changes.txt $(ECO1_STAMPS)/match.sum
+	$(ECO1_ENV) $(YOSYS) -l $(ECO1_LOGS)/eco1_match.log -c flow/eco1_match.tcl
+
 # The change, routed, with its chain table and extraction.
-$(ECO1_BUILD)/eco1.odb: $(BUILD)/final.odb $(ECO1_BUILD)/reports/eco1_changes.txt $(ECO1_STAMPS)/eco1.sum
+$(ECO1_BUILD)/eco1.odb: $(BUILD)/final.odb $(ECO1_BUILD)/reports/eco1_changes.txt $(ECO1_BUILD)/reports/eco1_matches.txt $(ECO1_STAMPS)/eco1.sum
 	$(ECO1_ENV) $(OPENROAD) -log $(ECO1_LOGS)/eco1.log flow/eco1.tcl
 
 # Misses on the extraction go back to the repair, one mode a session.
@@ -77,3 +83,8 @@ endif
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1_BUILD)/reports/eco1_cells.txt scripts/eco1_frozen.py
 	python3 scripts/eco1_frozen.py $< signoff/$(DESIGN)_eco1.frozen.toml
+
+# A false pair forced into the equivalent-point proof must be refused.
+.PHONY: selftest-eco1-match
+selftest-eco1-match:
+	CHECK_WORK=$(ECO1_BUILD)/checks/faults/match sh tests/faults/eco1_match_false_pair.sh

@@ -13,7 +13,8 @@ if {[info exists ::env(ECO1_START_DIR)]} {
 }
 set eco_netlist  $build_dir/synth.v
 set changes_file $report_dir/eco1_changes.txt
-foreach file [list $start_dir/final.odb $start_dir/reports/scan_chains.txt $eco_netlist $changes_file] {
+set matches_file $report_dir/eco1_matches.txt
+foreach file [list $start_dir/final.odb $start_dir/reports/scan_chains.txt $eco_netlist $changes_file $matches_file] {
     if {![file exists $file]} {
         error "eco1: missing $file"
     }
@@ -315,7 +316,50 @@ proc eco_source {key} {
         set mapped($key) [list net [lindex $nets 0]]
         return $mapped($key)
     }
+    set net [start_match_net $name $pin]
+    if {$net ne "NULL"} {
+        set sources_of($key) [buffered_nets $net]
+        set mapped($key) [list net $net]
+        return $mapped($key)
+    }
     return [copy_gate $name]
+}
+
+# A net of the cone that flow/eco1_match.py proved equal to a start net is
+# taken from the start's gate, which keeps its name through the flow's
+# repairs (sizing, buffering and cloning keep a gate's function). A gate that
+# the flow removed leaves the net to be copied.
+array set start_match {}
+set handle [open $matches_file]
+while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 4} {
+        error "eco1: unparsed line in $matches_file: $line"
+    }
+    lassign $line eco_name eco_pin start_name start_pin
+    set start_match($eco_name/$eco_pin) [list $start_name $start_pin]
+}
+close $handle
+puts "eco1: [array size start_match] proved start nets read from $matches_file"
+set start_taken 0
+set start_missing 0
+
+proc start_match_net {name pin} {
+    global block start_match start_taken start_missing
+    set plain [expr {[string index $name 0] eq "\\" ? [string range $name 1 end] : $name}]
+    if {![info exists start_match($plain/$pin)]} {
+        return NULL
+    }
+    lassign $start_match($plain/$pin) start_name start_pin
+    set inst [$block findInst [database_name $start_name]]
+    if {$inst eq "NULL" || [$inst findITerm $start_pin] eq "NULL" || [[$inst findITerm $start_pin] getNet] eq "NULL"} {
+        incr start_missing
+        return NULL
+    }
+    incr start_taken
+    return [[$inst findITerm $start_pin] getNet]
 }
 
 proc connect_input {term key} {
@@ -424,10 +468,18 @@ foreach port $changed_ports {
 set new_register_names [lmap flop $new_flops {$flop getName}]
 puts [format "eco1: %d registers added, %d pins and %d outputs changed, %d cells copied" \
     [llength $new_flops] [llength $changed_pins] [llength $changed_ports] [llength $new_cells]]
+puts "eco1: $start_taken nets taken from proved start gates, $start_missing proved gates not in the start database"
 
 # ----------------------------------------------------------------------------
 # Dead logic
 # ----------------------------------------------------------------------------
+# A start net taken by the copy can have buffered branches in the dead
+# logic, so each signal's source nets are held by name across the removal
+# and found again after it.
+array set source_names {}
+foreach key [array names sources_of] {
+    set source_names($key) [lmap net $sources_of($key) {$net getName}]
+}
 # Cells of the start whose outputs no longer reach a pin go, with their
 # antenna diodes, back to the registers and ports that fed them.
 set removed_cells {}
@@ -477,6 +529,23 @@ while {[llength $pending] > 0} {
     lappend pending {*}$inputs
 }
 puts "eco1: [llength $removed_cells] cells of the start removed"
+set sources_lost 0
+foreach key [array names source_names] {
+    set nets {}
+    foreach name $source_names($key) {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            incr sources_lost
+            continue
+        }
+        lappend nets $net
+    }
+    if {[llength $nets] == 0} {
+        error "eco1: every source net of $key was removed with the dead logic"
+    }
+    set sources_of($key) $nets
+}
+puts "eco1: $sources_lost buffered source nets went with the dead logic"
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -22,10 +22,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = \"\"\"\\
 The first ECO adds STALLS and changes the ID. New cells carry the prefix eco1_ (copied gates, ties, new clock leaves with \\
 their padding, repair buffers). The new flops keep their register names and are the clock tree's new sinks. The removed \\
-cells are the old read multiplexer and the buffers in front of it, which the copied cone replaces. Resized and moved \\
-cells are start cells on the change's nets that the repair resized, each moved only where its new master overlapped. Fill, \\
-which the ECO takes out and puts back, and the clock cells that gained a new leaf as a load are not changes to the frozen \\
-check and are not listed.\"\"\"
+cells are the part of the old read multiplexer, with the buffers in front of it, that the copied cone replaces; gates \\
+of the old multiplexer whose nets the copied cone is proved to compute stay and are not listed. Moved cells are start \\
+cells on the change's nets that the repair resized where the new master overlapped. Fill, which the ECO takes out and \\
+puts back, start cells resized in place, and the clock cells that gained a new leaf as a load are not changes to the \\
+frozen check and are not listed.\"\"\"
 """
 
 
@@ -58,8 +59,8 @@ def main():
     groups = [
         ("New cells of the change", ["eco1_*"]),
         ("New flops, the new clock sinks", sorted(n for n in names["added"] if not n.startswith("eco1_"))),
-        ("Start cells resized or moved by the repair", sorted(set(names["resized"]) | set(names["moved"]))),
-        ("Removed: the old read multiplexer", sorted(names["removed"])),
+        ("Start cells that the repair resized and moved", sorted(names["moved"])),
+        ("Removed: the replaced part of the old read multiplexer", sorted(names["removed"])),
     ]
 
     lines = [HEADER, "except = ["]

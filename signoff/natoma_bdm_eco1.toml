@@ -171,6 +171,12 @@ workload = "test=workload"
 # one. Only start cells on the change's nets may be resized, and moved only
 # where the new master overlaps. Rerouted nets are the new nets and those
 # whose pins changed, about twice the cells added.
+#
+# These were set before run eco1-1 and are kept. eco1-1 missed the rerouted-net
+# goal (1,566: sign-off counts removed nets as well). The ECO script since
+# takes each net of the copied cone that a start net is proved to compute
+# (flow/eco1_match.py) from the start rather than copying its gates, so that
+# less of the old multiplexer is removed and less copied.
 [[goal]]
 figure = "cells_added"
 max    = 800
