@@ -138,6 +138,23 @@ check-repeat: $(STAGE_DIGEST)
 	@test -n "$(REPEAT_DIGEST)" || { echo "FAIL repeat: REPEAT_DIGEST names no second digest"; exit 1; }
 	scripts/compare_digests.sh $(STAGE_DIGEST) $(REPEAT_DIGEST)
 
+# The same for the stages after the route, each database that a stage
+# writes, to the final one; compared with
+#   make check-repeat-late REPEAT_LATE_DIGEST=<other build>/natoma_bdm/reports/stage_digest_late.txt
+LATE_STAGES        = eco_func_routed eco_routed eco eco_trim eco_trim2 eco_fix eco_hold_func eco_hold final
+LATE_DIGEST       ?= $(BUILD)/reports/stage_digest_late.txt
+REPEAT_LATE_DIGEST ?=
+
+.PHONY: stage-digest-late check-repeat-late
+stage-digest-late: $(LATE_DIGEST)
+
+$(LATE_DIGEST): $(BUILD)/final.odb scripts/stage_digest.sh scripts/stage_digest.tcl
+	DIGEST_STAGES="$(LATE_STAGES)" scripts/stage_digest.sh $(BUILD) $@
+
+check-repeat-late: $(LATE_DIGEST)
+	@test -n "$(REPEAT_LATE_DIGEST)" || { echo "FAIL repeat: REPEAT_LATE_DIGEST names no second digest"; exit 1; }
+	scripts/compare_digests.sh $(LATE_DIGEST) $(REPEAT_LATE_DIGEST)
+
 # ----------------------------------------------------------------------------
 # Reports for the run record
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ set -eu
 build="$1"
 out="$2"
 work="${out%.txt}.work"
-stages="floorplan scan pdn global_place place cts global_route route"
+stages="${DIGEST_STAGES:-floorplan scan pdn global_place place cts global_route route}"
 
 rm -rf "$work"
 mkdir -p "$work"

@@ -101,7 +101,9 @@ Base runs since release 1.3 (runs/repeat-1.rst):
 
 The first functional ECO (plan of the change in doc/specification.rst and the interface description) is made by patches in
 `eco/eco1/` that `make eco1-source` applies to a copy under `build/eco1`, and by `make eco1`, a scripted stage on the base's
-final database: cone copy from the patched copy's synthesis, scan splice in the always-on clk_core segment, new leaves one
+final database: cone copy from the patched copy's synthesis, in which each net that a net of the old multiplexer is proved
+to compute is taken from the start (`flow/eco1_match.py`, negative test `make selftest-eco1-match`), scan splice in the
+always-on clk_core segment, new leaves one
 level above the leaves padded into the band, repair on estimates of new and touched cells, incremental route, antennas and
 fill, then extraction passes that only measure and send a miss back to the repair. CI runs the patched copy's function
 checks (`make ci-eco1`).
@@ -141,8 +143,11 @@ the same legalization fix and their fixed thread count, not on a comparison.
 
 The first ECO, as run in eco1-1:
 
-- Synthesis maps the new read multiplexer differently from the old, so the cone copy replaces the whole of it: 570 gates
-  copied and 528 removed for a change of 33 flops and one read leg.
+- Synthesis maps the new read multiplexer differently from the old, so the cone copy replaced the whole of it in eco1-1:
+  570 gates copied and 528 removed for a change of 33 flops and one read leg. Since eco1-2 (runs/eco1-2.rst) the ECO takes
+  each cone net that a net of the old multiplexer is proved to compute: 82 of 90 candidates were proved, 483 gates copied
+  and 428 removed. Candidates come from 1,024 random words at the cuts and only from the old multiplexer's cone, so an
+  equal net elsewhere in the start, or one whose words differ, is not tried.
 - The stall event register was placed among the counters at (687, 1391) um, not beside the west port registers as the plan
   of the change puts it; its path from s_axis_tvalid meets timing there.
 - The scan splice comes after the new cells are placed, since the stitch's order needs their places; the plan lists it
@@ -213,9 +218,11 @@ Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF at slow and fast, one SDC for each mode; `make check-views` reads each back |
 | `make signoff` | everything from a clean checkout: `make signoff-base` (the base, `signoff run`, the own checks, the view checks, `make slack-pre-antenna`, `make detour-report`, `make clock-slew`), then `make signoff-eco1` (the first ECO on the base's final database, `signoff run signoff/natoma_bdm_eco1.toml`, the same own checks, clock-pin slew and view checks on the ECO's database) |
 | `make eco1-source`, `make eco1` | the patched copy under `build/eco1`; the ECO's synthesis, netlist comparison, layout stage, extraction passes and final views under `build/natoma_bdm_eco1` |
-| `make ci-eco1` | the patched copy's function checks (lock, design, bench, coverage, mutants) and the STALLS wrap bench with its negative test |
+| `make ci-eco1` | the patched copy's function checks (lock, design, bench, coverage, mutants), the STALLS wrap bench with its negative test, and the equivalent-point proof's negative test |
 | `make eco1-frozen` | writes the ECO's frozen exceptions (`signoff/natoma_bdm_eco1.frozen.toml`) from its cell report |
 | `make stage-digest`, `make check-repeat REPEAT_DIGEST=...` | checksums of every stage's DEF and netlist up to the route, and their comparison with another build's (negative test `make selftest-repeat`) |
+| `make stage-digest-late`, `make check-repeat-late REPEAT_LATE_DIGEST=...` | the same for every database after the route, to the final one |
+| `make selftest-eco1-match` | the ECO's equivalent-point proof must refuse a forced false pair and a pair that rests on it (run in `make ci-eco1`) |
 | `make picture` | the layout picture above from the final database |
 | `python3 -m model.bdm_model` | self-test of the reference model |
 | `python3 model/scheduler_model.py` | the cycle-level scheduler model behind the rates of specification section 5.3 |
