@@ -241,10 +241,12 @@ signoff-base: finish
 	$(MAKE) --no-print-directory clock-slew || status=1; \
 	exit $$status
 
-# The ECO's own checks and views are built from its database by the base's
+# The ECO's database, GDS and cell report come first (make eco1; route-12
+# found sign-off without the GDS, which only the final database was asked
+# for). The ECO's own checks and views are built from its database by the base's
 # rules, with the base's stages switched off. The idle-power check simulates
 # the patched copy's bench, which expects the ECO's ID and STALLS.
-signoff-eco1: $(ECO1_BUILD)/final.odb eco1-source
+signoff-eco1: eco1 eco1-source
 	@status=0; \
 	signoff run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k CHECKS_ONLY=1 BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)_eco1 \
