@@ -80,8 +80,21 @@ and the figures cells_added 580, cells_removed 428, cells_resized 2, cells_moved
 these five figures pass (800, 600, 10, 10, 1,500); the goals check itself reports an error under ``--only``, since the
 included limits' figures (symbol rate, die area) come from checks that were not run.
 
-5. Not run
+5. Full sign-off
+================
+
+``signoff run signoff/natoma_bdm_eco1.toml`` (own --out) on the same database, with the checkout's pending list still
+holding the row of the rerouted-net goal, ended::
+
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row natoma_bdm_eco1:goals:nets_rerouted: remove the row
+    SIGNOFF FAIL natoma_bdm_eco1 (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed, drc and lvs on the GDS that ``make eco1`` streamed among them. The row was removed (commit
+6d0fbf5).
+
+6. Not run
 ==========
 
-The other sign-off checks and the own checks were not run on this database; the release run route-12 runs them all from
-a clean clone. The ECO's stages were not built twice.
+The own checks and view checks were not run on this database; the release run route-14 (runs/route-14.rst) runs them on
+the same ECO from a clean clone, and its ECO's stage checksums equal this run's.
