@@ -144,3 +144,8 @@ func and scan_shift at every corner, and the scan shift simulation passed throug
 flops (E1-1); the electrical, placement and routing checks passed (E1-2); the trunk report passed in func and scan_shift at
 both corners, with the new flops clocked at 2.372 to 2.444 ns on the flow's extraction (E1-3). That run is a development
 run in the clone that built its start, not the clean-clone run of the release.
+
+Run route-14, the release run (runs/route-14.rst), gave the same covers on the ECO's database that one ``make signoff``
+built from a clean clone: sign-off's slack passed in both modes at every corner and the scan shift simulation passed with
+chain 7 at 762 flops (E1-1); the electrical, placement and routing checks passed (E1-2); the trunk report passed in func
+and scan_shift at both corners, the new flops at 2.378 to 2.442 ns on the flow's extraction (E1-3).

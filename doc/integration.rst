@@ -14,9 +14,11 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The measured figures in this document come from run route-10, which is signed off (SIGNOFF PASS, one ``make signoff`` in a
-clean clone at commit d12e5a3; see the README), except where a section names run route-8 (commit 68aae6b, release 1.2),
-whose stages up to the ECO run the same files.
+The block described is release 1.4, the ECO revision (ID 0x4E420101). Its measured figures come from the ECO's database
+of run route-14, which is signed off (SIGNOFF PASS, one ``make signoff`` in a clean clone at commit 81da946; see the
+README), except where a section names an earlier run: route-10 (commit d12e5a3, release 1.3) or route-8 (commit 68aae6b,
+release 1.2). The ECO changes no pin, strap or outline, and adds only five leaf buffers with their padding to one
+always-on clock tree, so the pin, strap and floorplan figures of those runs stand.
 
 2. Pins
 =======
@@ -92,18 +94,18 @@ in each row is the latency that the top counts at the block's clock pin when it 
 =========  ==========  ======  ===================  ===================  ==========
 Clock      Mode        Corner  Earliest sink (ns)   Insertion (ns)       Skew (ns)
 =========  ==========  ======  ===================  ===================  ==========
-clk_core   func        slow    2.06                 2.52                 0.46
-clk_core   func        fast    0.88                 1.13                 0.25
-clk_cfg    func        slow    2.43                 2.44                 0.01
-clk_cfg    func        fast    1.04                 1.05                 0.01
+clk_core   func        slow    2.09                 2.53                 0.43
+clk_core   func        fast    0.89                 1.10                 0.21
+clk_cfg    func        slow    2.34                 2.35                 0.01
+clk_cfg    func        fast    1.01                 1.01                 0.01
 clk_fec    func        slow    1.73                 1.74                 0.01
 clk_fec    func        fast    0.71                 0.72                 0.01
-scan_clk   scan_shift  slow    2.36                 2.82                 0.46
-scan_clk   scan_shift  fast    0.98                 1.24                 0.25
+scan_clk   scan_shift  slow    2.38                 2.81                 0.43
+scan_clk   scan_shift  fast    0.99                 1.20                 0.21
 =========  ==========  ======  ===================  ===================  ==========
 
 Every clock meets the 3.0 ns insertion and 0.6 ns skew targets at both corners, and every flop and SRAM clock pin lies in
-its band of specification section 7.3 (trunk report of run route-10). scan_clk has the largest insertion, 2.82 ns in
+its band of specification section 7.3 (trunk report of run route-14's ECO database). scan_clk has the largest insertion, 2.81 ns in
 scan_shift at the slow corner, because it reaches the trees through the scan clock mux.
 
 4. Resets
@@ -212,11 +214,11 @@ straps that belongs to the chip's share. The shares are listed below.
 Rail    Total limit   Block share           Left for the chip grid to the straps
 ======  ============  ====================  =====================================
 VDD     2.0%          0.13%                 1.87%
-VSS     2.0%          0.21%                 1.79%
+VSS     2.0%          0.18%                 1.82%
 ======  ============  ====================  =====================================
 
-The sustained workload draws 74.0 mW at the typical corner, or 61.7 mA at 1.20 V. DC electromigration is checked inside the
-block, and the worst segment carries 24% of its limit.
+The sustained workload draws 74.6 mW at the typical corner, or 62.2 mA at 1.20 V. DC electromigration is checked inside the
+block, and the worst segment carries 27% of its limit.
 
 7. Test
 =======
@@ -255,10 +257,11 @@ Chain  Flops     Lockup latches
 4      736       0
 5      736       0
 6      736       0
-7      729       3
+7      762       3
 =====  ========  ==============
 
-A full load takes as many scan_clk cycles as the longest chain, 736 cycles or 29.4 us at 25 MHz.
+A full load takes as many scan_clk cycles as the longest chain, 762 cycles or 30.5 us at 25 MHz. Chain 7 holds the ECO's
+33 new flops in its clk_core segment (729 flops before the ECO).
 
 7.3 Memory test pins
 --------------------
@@ -289,9 +292,9 @@ counted in either figure. The measured powers are listed below.
 ==========================  ===============
 Figure                      Value
 ==========================  ===============
-Sustained workload          74.68 mW
-No burst pending            5.62 mW
-Idle ratio                  7.52%
+Sustained workload          75.26 mW
+No burst pending            5.94 mW
+Idle ratio                  7.89%
 Pins annotated              100%
 ==========================  ===============
 

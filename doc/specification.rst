@@ -549,6 +549,12 @@ clk_cfg leaves against the clk_core mean   0.054 ns         0.016 ns         0.3
 scan_clk skew in scan_shift                0.433 ns         0.211 ns         0.6 ns
 =========================================  ===============  ===============  ===============
 
+The shipped block, the first ECO's database of run route-14 (runs/route-14.rst), is made on that base, which route-14
+rebuilt exactly. Its trunk report reads the same taps, skews and insertion delays and the same per-tap bands as above. The
+33 new flops hang from five new leaves of the always-on buffers-region tree, padded into the band, and read 2.378 to
+2.442 ns at the slow corner, among T_BUF's ungated flops (now 2.317 to 2.442 ns). clk_cfg's leaves read 0.060 ns (slow)
+and 0.018 ns (fast) from the clk_core mean.
+
 7.4 Modes
 ---------
 

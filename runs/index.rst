@@ -46,6 +46,11 @@ repeat-1a  bda9654   SIGNOFF PASS    +0.248    0.00       +0.049     0          
 repeat-1b  bda9654   route           -0.05     -0.11      -0.03      0           0      n/a
 repeat-1c  e611694*  SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.951
 eco1-1     bdbb5d4*  sign-off, ECO   +0.248    0.00       +0.051     0           0      1.954
+route-11   cdd3d54   SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.951
+eco1-2     90cc2d0*  sign-off, ECO   +0.248    0.00       +0.051     0           0      1.954
+route-12   90cc2d0   sign-off, ECO   +0.248    0.00       +0.051     0           0      1.954
+route-13   6d0fbf5   ECO fix, stop   n/a       n/a        n/a        0           n/a    n/a
+route-14   81da946   SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.954
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
 Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
@@ -84,7 +89,12 @@ repeat-1a and repeat-1b, two fresh clones of one commit built side by side, whos
 route (repeat-1b's row gives the flow's own figures at the end of its route stage), and repeat-1c, which is repeat-1a's
 build continued by make from the ECO fix stage at commit e611694 after four trials there (marked * because its earlier
 stages were built at bda9654, whose files for those stages are the same): it is signed off with every own check passing. runs/eco1-1.rst records the first functional ECO on repeat-1c's database in the same clone (marked * for
-that reason): sign-off failed only the frozen check, on its exceptions, and the ECO's goal on rerouted nets.
+that reason): sign-off failed only the frozen check, on its exceptions, and the ECO's goal on rerouted nets. runs/eco1-2.rst
+records the ECO with the start's proved equivalent nets in the same clone (marked *), whose full sign-off failed only on
+the pending row of the goal it now met. runs/route-14.rst records route-11 to route-14, clean clones of the released
+files: route-11 (base signed off, stopped in the superseded ECO), route-12 (base signed off; the ECO failed drc and lvs
+for a GDS that make did not build, and goals on the stale pending row), route-13 (stopped once route-12's fault was found)
+and route-14, the release run, whose row gives the ECO's database (base and ECO each SIGNOFF PASS).
 
 Run place-2 keeps the SRAM channels clear with soft blockages (runs/cts-1_grt-1.rst, section 4). Its worst paths end in the
 state file (u_state_file.banks[*].states[*].value[29]), the add-compare-select stage S5 of the survivor loop, which

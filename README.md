@@ -8,72 +8,73 @@ Survivor history goes to six 256x64 SRAMs. The output stage traces the winning p
 and sends soft I/Q with hard decisions through an asynchronous FIFO to the decoder. An AXI4-Lite register file holds the loop
 gain and step cost and reads the counters.
 
-The signed-off block is **release 1.3**: run `route-10`, one uninterrupted `make signoff` in a clean clone at commit d12e5a3,
-took the full-size block (65,393 synthesized cells, ten SRAMs) from synthesis to GDS and ended **SIGNOFF PASS** with every
-own check passing (runs/route-10.rst). Since then the flow rebuilds the same database from the same files (runs/repeat-1.rst),
-its last clock edit is followed by a hold stage on its own extraction, and the base that main now rebuilds was signed off
-again: run `repeat-1c` at commit e611694 ended SIGNOFF PASS with 28 checks passing and every own check and view check
-passing. That base is the frozen start of the first functional ECO (the STALLS counter at 0x24 and ID 0x4E420101,
-interface description section 4.2), whose patches, bench, layout script and sign-off configuration are in place. A
-development run of the ECO on repeat-1c's database (`eco1-1`, runs/eco1-1.rst) passed 27 of sign-off's checks. It failed
-the frozen check on five exceptions that matched no change (the generator now leaves them out, and the frozen check then
-passes on the same database) and the ECO's own goal on rerouted nets (1,566 against 1,500, in `signoff/pending`). Every own
-check and view check passed on the ECO's database, three of them only when rerun after fixes to the checks' inputs (the
-idle check's bench, the view checks' reference DEF). The run that builds the ECO from a clean clone and signs it off (`route-11`) has not been made, so
-release 1.4 is not yet claimed.
+The shipped block is **release 1.4**, the **ECO revision** (ID 0x4E420101, with the STALLS counter at 0x24; interface
+description section 4.2). It is the database of the first functional ECO, made by a scripted stage on the base's final
+database. The base is the **release 1.3** design (ID 0x4E420100, no STALLS) as the flow now rebuilds it, exactly, from the
+released files. Run `route-14`, one uninterrupted `make signoff` in a clean clone at commit 81da946, rebuilt that base
+from synthesis to GDS (65,393 synthesized cells, ten SRAMs) and signed it off, made the ECO on it and signed that off with
+its own configuration, and both ended **SIGNOFF PASS** with every own check and view check passing (runs/route-14.rst).
+`signoff run --release` on both databases ended SIGNOFF PASS. The hand-off views are built from the ECO's database.
+
+Release 1.3 (run `route-10`, commit d12e5a3, runs/route-10.rst) is the previous signed-off block. Its database is not the
+ECO's start: since then the flow's legalization order, hold stage and clock trims changed so that the base rebuilds the
+same database every time (runs/repeat-1.rst), and that rebuilt base is the one signed off in route-14.
 
 ![Placed cells of natoma_bdm by region, with the clk_core trunk](runs/natoma_bdm_layout.png)
 
-The picture (run `route-10`, `make picture`) shows the burst buffer column at the north-west and the history column at the
+The picture (the ECO's database of run `route-14`, `make picture BUILD=build/natoma_bdm_eco1 CHECKS_ONLY=1`) shows the burst buffer column at the north-west and the history column at the
 north-east, each macro over its own 70 um channel, which holds only the macro's read registers, pin drivers and the cells
 that serve them, and the cells coloured by region (input, burst buffers, trellis, history, output, registers). The clk_core
 spine runs in black from the south pin, and the heads of the regional trees are drawn in grey.
 
 ## Targets and results
 
-Unless the run column says otherwise, the figures come from run `repeat-1c`, the base that main rebuilds, signed off with
-`make signoff-base THREADS=8 SIGNOFF_FLAGS=--record` at commit e611694 on repeat-1a's build, continued by make from the ECO
-fix stage (runs/repeat-1.rst). Release 1.3's figures (run `route-10`) are in runs/route-10.rst. Runs are listed in
-`runs/index.rst`, and sign-off's figures of repeat-1c are in `runs/signoff.csv`.
+Unless the run column says otherwise, the figures come from the ECO's database of run `route-14`, the shipped block, by
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone at commit 81da946 (runs/route-14.rst). Rows marked
+"base" come from the same run's base database, where the figure is made for the base only. Release 1.3's figures (run
+`route-10`) are in runs/route-10.rst. Runs are listed in `runs/index.rst`, and sign-off's figures of both databases are in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 512-symbol bursts | >= 16.5 Msymbol/s (N = 2, one symbol per 8 cycles) | 16.63 Msymbol/s | bench `workload` |
-| Mixed lengths (bench mixed case) | stated in specification 5.3 | 13.57 Msymbol/s (model 13.57) | bench `mixed` |
+| Sustained rate, 512-symbol bursts | >= 16.5 Msymbol/s (N = 2, one symbol per 8 cycles) | 16.63 Msymbol/s | `route-14` bench `workload` (patched copy) |
+| Mixed lengths (bench mixed case) | stated in specification 5.3 | 13.57 Msymbol/s (model 13.57) | `route-14` bench `mixed` |
 | ACS units | 2 to 4 accepted, nearest the planned size | 2 | specification section 1 |
-| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,393; size check passes | `repeat-1c` sign-off |
-| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `repeat-1c` |
-| Utilization over the core (cells and macros) | | 58.6% | `route-8` sign-off placement |
-| Testbench runs | 12 pass | 12 pass | signoff `bench` |
+| Synthesized cells | about 32,000 planned; sign-off holds at most 1.5 x 64,000 | 65,498 (base 65,393); size check passes | `route-14` sign-off |
+| Outline, 4:3 at 52% start | die area at most 3,382,003 um2 | 2,123.52 x 1,592.64 um, 3,382,002.9 um2; goal passes | `route-14` |
+| Utilization over the core (cells and macros) | | 58.6% | `route-14` floorplan check |
+| Testbench runs | 12 pass | 12 pass, and the ECO's STALLS cases | signoff `bench` |
 | Mutants | 26/30 and 14/20 | 29/30 and 18/20 (3 survivors listed) | signoff `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | signoff `coverage` |
-| Same files, same database | every stage equal up to the route | 17 of 17 checksums equal (synthesis to route) | `repeat-1a` against `repeat-1b` |
-| Global-route overflow | 0 | 0 (global route stops on any overflow) | `repeat-1a` |
-| Detailed-route violations | 0 | 0 | `repeat-1c` sign-off |
-| DRC (main rules), LVS | clean | clean | `repeat-1c` sign-off |
-| Antenna | no net over the ratio | 0 nets over | `repeat-1c` sign-off |
-| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.248 ns (+0.248 ns before the ECO's antenna rounds) | `repeat-1c` sign-off, `make slack-pre-antenna` |
-| Hold, func, every corner | >= 0 | +0.069 ns (flow's hold stage after the last clock edit: +0.051 ns) | `repeat-1c` sign-off, `reports/eco_hold_func.txt` |
-| Hold, scan_shift, every corner | >= 0 | +0.051 ns (flow's hold stage: +0.051 ns) | `repeat-1c` sign-off, `reports/eco_hold.txt` |
-| Slew and capacitance (Liberty) | none over | none over | `repeat-1c` sign-off |
-| Clock-pin slew at typical | <= 150 ps | 100.6 ps (route-10: 93.1 ps) | `repeat-1c` sign-off |
-| Port register skew, clk_core | <= 0.5 ns | 0.262 ns | `repeat-1c` sign-off |
-| clk_core insertion delay | <= 3.0 ns | 2.526 ns slow, 1.099 ns fast | `repeat-1c` trunk report |
-| clk_core skew over all regions | <= 0.6 ns | 0.433 ns slow, 0.205 ns fast | `repeat-1c` trunk report |
-| scan_clk skew in scan_shift | <= 0.6 ns | 0.433 ns slow, 0.211 ns fast | `repeat-1c` trunk report |
-| Built trunk against its plan | taps and leaves as in specification 7.3 | pass in func and scan_shift: flop leaves 2.278 to 2.526 ns, SRAM clock pins 2.093 to 2.150 ns (repeat-1a: fail, to 2.615 and 2.236 ns) | `repeat-1c` trunk report |
-| clk_cfg against the clk_core leaves | within 0.3 ns | 0.054 ns slow, 0.016 ns fast | `repeat-1c` trunk report |
-| Static IR drop | <= 2% per rail | 0.175% on the worst rail (VSS) | `repeat-1c` sign-off |
-| Power, sustained workload (typical) | | 74.3 mW | `repeat-1c` sign-off |
-| Idle ratio | <= 15% | 7.49% (idle 5.61 mW, workload 74.94 mW, 100% of pins annotated) | `repeat-1c` own check |
-| DC electromigration, IR (own check) | limits met | pass: drop 0.133% VDD, 0.175% VSS, worst current 27% of its limit | `repeat-1c` own check |
-| Scan shift through every chain | 8 chains | 8 of 8 | `repeat-1c` own check |
-| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `repeat-1c` own check |
-| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database | `repeat-1c` floorplan check |
-| Detoured signal nets after the route stage | | 23 over 2.5 times their half-perimeter and 400 um, 13 with a cell in a channel (route-10: 11 and 9) | `repeat-1c` `make detour-report` |
-| Clock-pin slew, own report with the SRAM clock pins, every corner | | 169.7 ps slow, 113.3 ps typical, 81.1 ps fast, at a history SRAM clock pin (route-10: 155.2, 99.9, 68.6 ps) | `repeat-1c` `make clock-slew` |
-| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `repeat-1c` own check |
-| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `repeat-1c` `make check-views` |
+| Same files, same database | every stage equal | synthesis to final: 17 and 19 checksums equal between clean builds; the ECO's stages equal between two builds | runs/route-14.rst section 3 |
+| ECO's own goals: cells added, removed, resized, moved; nets rerouted | 800, 600, 10, 10; 1,500 | 580, 428, 2, 1; 1,402 | `route-14` sign-off `frozen`, `goals` |
+| Frozen start: ports, pins, pin order, outline, placement, clock tree | unchanged but the named exceptions | pass (429 placement and 44 clock-tree changes, each named) | `route-14` sign-off `frozen` |
+| Global-route overflow | 0 | 0 (global route stops on any overflow) | `route-14` base |
+| Detailed-route violations | 0 | 0 | `route-14` sign-off |
+| DRC (main rules), LVS | clean | clean | `route-14` sign-off |
+| Antenna | no net over the ratio | 0 nets over | `route-14` sign-off |
+| clk_core setup, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.248 ns | `route-14` sign-off |
+| Hold, func, every corner | >= 0 | +0.069 ns (base: flow's hold stage after the last clock edit +0.051 ns) | `route-14` sign-off, `reports/eco_hold_func.txt` |
+| Hold, scan_shift, every corner | >= 0 | +0.051 ns (base: flow's hold stage +0.051 ns) | `route-14` sign-off, `reports/eco_hold.txt` |
+| Slew and capacitance (Liberty) | none over | none over | `route-14` sign-off |
+| Clock-pin slew at typical | <= 150 ps | 100.6 ps (route-10: 93.1 ps) | `route-14` sign-off |
+| Port register skew, clk_core | <= 0.5 ns | 0.263 ns | `route-14` sign-off |
+| clk_core insertion delay | <= 3.0 ns | 2.526 ns slow, 1.099 ns fast | `route-14` trunk report |
+| clk_core skew over all regions | <= 0.6 ns | 0.433 ns slow, 0.205 ns fast | `route-14` trunk report |
+| scan_clk skew in scan_shift | <= 0.6 ns | 0.433 ns slow, 0.211 ns fast | `route-14` trunk report |
+| Built trunk against its plan | taps and leaves as in specification 7.3 | pass in func and scan_shift: flop leaves 2.278 to 2.526 ns, the 33 new flops 2.378 to 2.442 ns, SRAM clock pins 2.093 to 2.150 ns | `route-14` trunk report |
+| clk_cfg against the clk_core leaves | within 0.3 ns | 0.060 ns slow, 0.018 ns fast | `route-14` trunk report |
+| Static IR drop | <= 2% per rail | 0.175% on the worst rail (VSS) | `route-14` sign-off |
+| Power, sustained workload (typical) | | 74.6 mW (base 74.3 mW) | `route-14` sign-off |
+| Idle ratio | <= 15% | 7.89% (idle 5.94 mW, workload 75.26 mW, 100% of pins annotated) | `route-14` own check |
+| DC electromigration, IR (own check) | limits met | pass: drop 0.133% VDD, 0.175% VSS, worst current 27% of its limit | `route-14` own check |
+| Scan shift through every chain | 8 chains | 8 of 8, chain 7 at 762 flops | `route-14` own check |
+| TopMetal2 and TM2.bR | no shape | pass: 0 shapes, 0 TM2.bR violations | `route-14` own check |
+| SRAM channels hold only their own cells | no other cell | 0 other cells on the final database | `route-14` floorplan check |
+| Detoured signal nets after the route stage | | 23 over 2.5 times their half-perimeter and 400 um, 13 with a cell in a channel (route-10: 11 and 9) | `route-14` base, `make detour-report` |
+| Clock-pin slew, own report with the SRAM clock pins, every corner | | 169.7 ps slow, 113.3 ps typical, 81.1 ps fast, at a history SRAM clock pin (route-10: 155.2, 99.9, 68.6 ps) | `route-14` `make clock-slew` |
+| Four-state reset | no unknown control output | pass on the synthesized and final netlists, 400 cycles, 0 unknown control events | `route-14` own check |
+| Hand-off views read back | every view | 8 of 8 pass (GDS, LEF, Liberty x3, netlists, SPEF, SDC x2) | `route-14` `make check-views` on the ECO's views |
 
 ## Status
 
@@ -103,10 +104,16 @@ The first functional ECO (plan of the change in doc/specification.rst and the in
 `eco/eco1/` that `make eco1-source` applies to a copy under `build/eco1`, and by `make eco1`, a scripted stage on the base's
 final database: cone copy from the patched copy's synthesis, in which each net that a net of the old multiplexer is proved
 to compute is taken from the start (`flow/eco1_match.py`, negative test `make selftest-eco1-match`), scan splice in the
-always-on clk_core segment, new leaves one
-level above the leaves padded into the band, repair on estimates of new and touched cells, incremental route, antennas and
-fill, then extraction passes that only measure and send a miss back to the repair. CI runs the patched copy's function
-checks (`make ci-eco1`).
+always-on clk_core segment, new leaves one level above the leaves padded into the band, repair on estimates of new and
+touched cells, incremental route, antennas and fill, then extraction passes that only measure and send a miss back to the
+repair. CI runs the patched copy's function checks (`make ci-eco1`).
+
+Runs of the ECO: eco1-1 (runs/eco1-1.rst) copied the whole read multiplexer and missed the ECO's own goal on rerouted nets
+(1,566 against 1,500); eco1-2 (runs/eco1-2.rst) took the proved start nets and met it (1,402), after a first try whose
+single proof round let four false pairs through, which sign-off's equiv check caught. The clean-clone runs route-11,
+route-12 and route-13 each stopped or failed on something that a later commit removed (runs/route-14.rst, section 2):
+route-12's ECO sign-off found no GDS, since the make target asked only for the ECO's final database. route-14 is the
+release run.
 
 The project's own checks are the scan shift simulation, the four-state reset check, the trunk report against specification
 section 7.3, the idle-power ratio, the IR and current-density check, the TopMetal2 check and the floorplan check on the final
@@ -116,19 +123,23 @@ the floorplan check in CI. The hand-off views are checked by reading each back (
 
 ## Release
 
-**Release 1.3** is the signed-off block. `signoff run signoff/natoma_bdm.toml --release` was run on the database of run
-`route-10` that `make signoff` built from a clean clone, with the checkout at commit d12e5a3, and ended:
+**Release 1.4** is the signed-off block: the ECO revision's database of run `route-14`. With the checkout at commit
+81da946 (route-14's clone), `signoff run --release` was run on both of route-14's databases, each with its own --out, and ended:
 
     SIGNOFF PASS natoma_bdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS natoma_bdm_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Its hand-off views were built from route-10's database. The base that main rebuilds now differs from route-10's database
-(its legalization order, hold stage and clock trims changed); repeat-1c signed it off again, but no release run was made on
-it. Release 1.4 will be the ECO's database, once one `make signoff` from a clean clone (run route-11) ends SIGNOFF PASS for
-both configurations with every own check passing.
+Its hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode) were built from the ECO's
+database by `make signoff` and each read back by the view checks. The base's configuration signs off the start
+database that the ECO was made on; it is not shipped.
+
+**Release 1.3** (run `route-10`, commit d12e5a3) was signed off with `SIGNOFF PASS natoma_bdm: 29 passed; not applicable:
+lock, frozen, rebuilt, levels, faults` and remains buildable from its commit.
 
 ## Known weaknesses
 
-Hold margins on repeat-1c: +0.051 ns at the fast corner in scan_shift and +0.069 ns in func (route-10: +0.029 ns). The hold
+Hold margins on route-14's ECO database, as on its base and on repeat-1c: +0.051 ns at the fast corner in scan_shift and
++0.069 ns in func (route-10: +0.029 ns). The hold
 stage repairs to a margin of 0.05 ns on the flow's extraction, which read +0.051 ns in both modes after its repair. The worst
 clock-pin slew at typical is 100.6 ps (route-10: 93.1 ps), and the own report, with the SRAM clock pins, reads 169.7 ps at
 the slow corner at history SRAM 4's clock pin.
@@ -138,27 +149,28 @@ output-region leaf net on its reading of 2.214 to 2.270 ns, and the trunk report
 band (2.278 to 2.526 ns over the output region). The history SRAM branch's spine net was routed over 1,298 um for a span of
 598 um in repeat-1a, and over 1,314 um when laid again; the trims make up for it, but the route itself was not improved.
 
-The stages after the route (ECO, ECO fix, hold, finish) were not built twice from one commit: their repeatability rests on
-the same legalization fix and their fixed thread count, not on a comparison.
+Repeatability was compared at one thread count (8) only, on this machine; another count or another build of the tools
+may give another database.
 
-The first ECO, as run in eco1-1:
+The first ECO, as run in route-14:
 
 - Synthesis maps the new read multiplexer differently from the old, so the cone copy replaced the whole of it in eco1-1:
   570 gates copied and 528 removed for a change of 33 flops and one read leg. Since eco1-2 (runs/eco1-2.rst) the ECO takes
   each cone net that a net of the old multiplexer is proved to compute: 82 of 90 candidates were proved, 483 gates copied
   and 428 removed. Candidates come from 1,024 random words at the cuts and only from the old multiplexer's cone, so an
   equal net elsewhere in the start, or one whose words differ, is not tried.
-- The stall event register was placed among the counters at (687, 1391) um, not beside the west port registers as the plan
+- The stall event register was placed among the counters at (686, 1395) um, not beside the west port registers as the plan
   of the change puts it; its path from s_axis_tvalid meets timing there.
 - The scan splice comes after the new cells are placed, since the stitch's order needs their places; the plan lists it
   before. The new flops sit between flops of chain 7's always-on clk_core segment.
-- The extraction passes' repair branch found nothing to repair in eco1-1; it was run once only with forced misses on a
-  development database.
-- The ECO's stages were not built twice, and eco1-1 ran in the clone that built its start, not from a clean clone.
+- The extraction passes' repair branch found nothing to repair in eco1-1, eco1-2 or route-14; it was run once only with
+  forced misses on a development database.
+- An equivalent point is proved on the two synthesized netlists and taken in the layout by its driving instance's name; a
+  gate that the flow had removed would be copied instead (none was). Sign-off's equiv check proves the result.
 
-The route stage leaves 23 signal nets over 2.5 times their half-perimeter and 400 um on repeat-1c, 13 of them with a cell in
-a channel (route-10: 11 and 9, route-7: 89). Their classes were read on route-10 (read register outputs of history macros 4
-and 5, and nets driven by repair buffers) and not again on repeat-1c. Buffers that serve only a channel's own cells count as
+The route stage leaves 23 signal nets over 2.5 times their half-perimeter and 400 um on route-14's base (as on repeat-1c),
+13 of them with a cell in a channel (route-10: 11 and 9, route-7: 89). Their classes were read on route-10 (read register
+outputs of history macros 4 and 5, and nets driven by repair buffers) and not again since. Buffers that serve only a channel's own cells count as
 the channel's cells, which widens the plan's list (read register, tie cells, hold buffers); moving them out piled them beside
 and below the history column in route-8a and route-8b.
 
