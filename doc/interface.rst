@@ -105,9 +105,9 @@ cuts a burst of which the decoder has accepted at least one beat but not the las
 4.1 Register map
 ----------------
 
-The block exists in two revisions, which ID tells apart: release 1.3, and ECO revision 1, which adds STALLS. The register map is
-listed below, with the revisions that hold each row. Addresses are byte offsets and every register is 32 bits. Unused bits read
-as zero.
+The block exists in two revisions, which ID tells apart: release 1.3, and ECO revision 1, which adds STALLS and is shipped as
+release 1.4. The register map is listed below, with the revisions that hold each row. Addresses are byte offsets and every
+register is 32 bits. Unused bits read as zero.
 
 ======  ===========  ======  ==========  ===========  ========================================================================
 Offset  Name         Access  Reset       Revision     Function
