@@ -30,6 +30,7 @@ module bdm_axis_in (
     output reg         event_drop,
     output reg         event_cut,
     output reg         event_stray,
+    output reg         event_stall,
 
     output wire        input_active
 );
@@ -50,6 +51,14 @@ always @(posedge clk or negedge rst_n) begin
         port_valid <= 1'b0;
     else
         port_valid <= s_axis_tvalid & s_axis_tready;
+end
+
+// A cycle in which the channelizer offers a beat that is not taken.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        event_stall <= 1'b0;
+    else
+        event_stall <= s_axis_tvalid & ~s_axis_tready;
 end
 
 always @(posedge clk) begin

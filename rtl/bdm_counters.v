@@ -11,12 +11,14 @@ module bdm_counters (
     input  wire        event_drop,
     input  wire        event_cut,
     input  wire        event_stray,
+    input  wire        event_stall,
 
     output reg  [31:0] count_bursts,
     output reg  [31:0] count_symbols,
     output reg  [31:0] count_drops,
     output reg  [31:0] count_cuts,
-    output reg  [31:0] count_strays
+    output reg  [31:0] count_strays,
+    output reg  [31:0] count_stalls
 );
 
 // The reset is synchronous because clk_cfg samples these registers over a timed path.
@@ -27,6 +29,7 @@ always @(posedge clk) begin
         count_drops   <= 32'd0;
         count_cuts    <= 32'd0;
         count_strays  <= 32'd0;
+        count_stalls  <= 32'd0;
     end else begin
         if (event_burst)
             count_bursts <= count_bursts + 32'd1;
@@ -38,6 +41,8 @@ always @(posedge clk) begin
             count_cuts <= count_cuts + 32'd1;
         if (event_stray)
             count_strays <= count_strays + 32'd1;
+        if (event_stall)
+            count_stalls <= count_stalls + 32'd1;
     end
 end
 

@@ -37,6 +37,7 @@ module bdm_regs (
     input  wire [31:0] count_drops,
     input  wire [31:0] count_cuts,
     input  wire [31:0] count_strays,
+    input  wire [31:0] count_stalls,
 
     output reg  [2:0]  loop_gain,
     output reg  [9:0]  step_cost
@@ -54,8 +55,9 @@ localparam [5:0] WORD_SYMBOLS   = 6'h05;
 localparam [5:0] WORD_DROPS     = 6'h06;
 localparam [5:0] WORD_CUTS      = 6'h07;
 localparam [5:0] WORD_STRAYS    = 6'h08;
+localparam [5:0] WORD_STALLS    = 6'h09;
 
-localparam [31:0] ID_VALUE        = 32'h4E42_0100;
+localparam [31:0] ID_VALUE        = 32'h4E42_0101;
 localparam [2:0]  LOOP_GAIN_RESET = 3'd4;
 localparam [9:0]  STEP_COST_RESET = 10'h140;
 
@@ -153,6 +155,7 @@ always @(*) begin
         WORD_DROPS:     read_value = count_drops;
         WORD_CUTS:      read_value = count_cuts;
         WORD_STRAYS:    read_value = count_strays;
+        WORD_STALLS:    read_value = count_stalls;
         default: begin
             read_value = 32'd0;
             read_error = 1'b1;

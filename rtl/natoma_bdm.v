@@ -193,6 +193,7 @@ module natoma_bdm #(
     wire        event_drop;
     wire        event_cut;
     wire        event_stray;
+    wire        event_stall;
     wire        input_active;
 
     bdm_axis_in u_axis_in (
@@ -216,6 +217,7 @@ module natoma_bdm #(
         .event_drop    (event_drop),
         .event_cut     (event_cut),
         .event_stray   (event_stray),
+        .event_stall   (event_stall),
         .input_active  (input_active)
     );
 
@@ -517,6 +519,7 @@ module natoma_bdm #(
     wire [31:0] count_drops;
     wire [31:0] count_cuts;
     wire [31:0] count_strays;
+    wire [31:0] count_stalls;
 
     bdm_counters u_counters (
         .clk           (core_clk),
@@ -526,11 +529,13 @@ module natoma_bdm #(
         .event_drop    (event_drop),
         .event_cut     (event_cut),
         .event_stray   (event_stray),
+        .event_stall   (event_stall),
         .count_bursts  (count_bursts),
         .count_symbols (count_symbols),
         .count_drops   (count_drops),
         .count_cuts    (count_cuts),
-        .count_strays  (count_strays)
+        .count_strays  (count_strays),
+        .count_stalls  (count_stalls)
     );
 
     bdm_regs u_regs (
@@ -558,6 +563,7 @@ module natoma_bdm #(
         .count_drops    (count_drops),
         .count_cuts     (count_cuts),
         .count_strays   (count_strays),
+        .count_stalls   (count_stalls),
         .loop_gain      (loop_gain),
         .step_cost      (step_cost)
     );

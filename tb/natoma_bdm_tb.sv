@@ -3,6 +3,11 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// A patched copy of the bench reads the cases of its own copy.
+`ifndef CASE_FOLDER
+`define CASE_FOLDER "tests/cases/"
+`endif
+
 module natoma_bdm_tb;
 
   // ==========================================================================
@@ -25,7 +30,9 @@ module natoma_bdm_tb;
   localparam logic [7:0]  ADDR_DROPS     = 8'h18;
   localparam logic [7:0]  ADDR_CUTS      = 8'h1C;
   localparam logic [7:0]  ADDR_STRAYS    = 8'h20;
-  localparam logic [31:0] ID_VALUE       = 32'h4E42_0100;
+  localparam logic [7:0]  ADDR_STALLS    = 8'h24;
+  localparam logic [7:0]  ADDR_PAST_MAP  = 8'h28;
+  localparam logic [31:0] ID_VALUE       = 32'h4E42_0101;
   localparam logic [1:0]  RESP_OKAY      = 2'b00;
   localparam logic [1:0]  RESP_SLVERR    = 2'b10;
 
@@ -40,6 +47,7 @@ module natoma_bdm_tb;
   localparam int SETTING_GAIN_RESET     = 7;
   localparam int SETTING_COST_RESET     = 8;
   localparam int SETTING_TIMED          = 9;
+  localparam int SETTING_ORDER_PS       = 9;
 
   // minimum reset lengths
   localparam real CORE_RESET_NS = 80.0;
@@ -80,6 +88,16 @@ module natoma_bdm_tb;
   localparam int CROSSING_WRITE_EDGE    = 4;
   localparam int CROSSING_RESPONSE_EDGE = 6;
   localparam int CROSSING_CYCLES        = 10;
+
+  // Stall rounds: held pairs of short bursts with the second frequency beat 0
+  // to 8 cycles after the first burst's last symbol, then five bursts for the
+  // four buffers with a reset when the last has waited a while. After a core
+  // reset the port stays low for two more cycles, which STALLS counts.
+  localparam int STALL_GAP_ROUNDS    = 9;
+  localparam int STALL_RESET_ROUNDS  = 7;
+  localparam int STALL_BUFFERS       = 4;
+  localparam int STALL_RESET_AFTER   = 40;
+  localparam int CORE_RELEASE_STALLS = 2;
 
   // ==========================================================================
   // Ports
@@ -281,7 +299,8 @@ module natoma_bdm_tb;
 
   // stimulus line: {flags[3:0], gain[3:0], cost[11:0], idle[7:0], 3'b0, tlast, tuser[7:0], tdata[31:0]}
   // flags: bit 0 writes gain and cost before the beat, bit 1 holds the beat for the test,
-  // bit 2 times the burst's first output beat against the next timed entry of the settings;
+  // bit 2 times the burst's first output beat against the next timed entry of the settings,
+  // bit 3 expects the port to hold the beat back for cost clk_core cycles;
   // a crossing round writes the gain or cost of its held beat
   logic [71:0] stimulus [0:STIMULUS_DEPTH-1];
 
@@ -302,7 +321,7 @@ module natoma_bdm_tb;
     string folder;
     int    start;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {`CASE_FOLDER, name, "/"};
     for (int index = 0; index < SETTINGS_DEPTH; index++)
       settings[index] = 32'hFFFF_FFFF;
     $readmemh({folder, "settings.hex"}, settings);
@@ -416,11 +435,70 @@ module natoma_bdm_tb;
     endcase
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Stall counter
+  // --------------------------------------------------------------------------
+
+  // A cycle with s_axis_tvalid high and s_axis_tready low counts once the
+  // core logic is out of reset, which it leaves at the second clk_core edge
+  // with rst_core_n high. STALLS takes a stall seen at one clk_core edge at the
+  // next, so a read accepted at edge n holds the stalls up to edge n - 2. A
+  // reset shorter than a clk_core cycle would escape this model, and the bench
+  // gives none.
+  int          core_high_edges = 0;
+  bit          stall_pending   = 1'b0;
+  logic [31:0] stall_count     = 32'h0;
+  logic [31:0] stall_after [0:EDGE_HISTORY-1];
+  int          port_stalls     = 0;
+  int          stall_run       = 0;
+  int          stall_runs_one  = 0;
+  int          stall_runs_few  = 0;
+  int          stall_runs_many = 0;
+  int          stall_reads_counting = 0;
+  longint      ar_core_edge    = 0;
+
+  // the clk_core edge of this instant, whichever clock process ran first
+  function automatic longint core_edge_now();
+    return (core_edge_ns[core_cycle % EDGE_HISTORY] == $realtime) ? core_cycle : core_cycle + 1;
+  endfunction
+
+  function automatic void stall_edge();
+    bit counted;
+    counted = rst_core_n && core_high_edges >= 2 && s_axis_tvalid && !s_axis_tready;
+    if (!rst_core_n || core_high_edges < 2) begin
+      stall_count   = 32'h0;
+      stall_pending = 1'b0;
+    end else begin
+      stall_count   = stall_count + 32'(stall_pending);
+      stall_pending = counted;
+    end
+    stall_after[core_cycle % EDGE_HISTORY] = stall_count;
+    if (!rst_core_n)
+      core_high_edges = 0;
+    else if (core_high_edges < 2)
+      core_high_edges++;
+
+    // runs of stalls by length
+    if (counted) begin
+      port_stalls++;
+      stall_run++;
+    end else if (stall_run > 0) begin
+      if (stall_run == 1)
+        stall_runs_one++;
+      else if (stall_run < 64)
+        stall_runs_few++;
+      else
+        stall_runs_many++;
+      stall_run = 0;
+    end
+  endfunction
+
   always @(posedge clk_core) begin
     core_cycle++;
     core_edge_ns[core_cycle % EDGE_HISTORY] = $realtime;
     symbols_seen[core_cycle[5:0]] = model_symbols;
     bursts_seen[core_cycle[5:0]]  = model_bursts;
+    stall_edge();
     if (checks_on) begin
 
       // the channelizer side holds an offered beat too
@@ -471,6 +549,7 @@ module natoma_bdm_tb;
     logic [71:0] line;
     int          idle;
     int          previous;
+    int          stalls_before;
 
     align_core();
     for (int index = 0; index < stimulus_lines; index++) begin
@@ -519,10 +598,17 @@ module natoma_bdm_tb;
       if (line[69])
         marker_offered = 1'b1;
       previous = input_accepted;
+      stalls_before = port_stalls;
       do
         align_core();
       while (input_accepted == previous);
       s_axis_tvalid = 1'b0;
+      if (verbose && port_stalls != stalls_before)
+        $display("%0.1f ns: beat %0d (tuser %02h) held back %0d clk_core cycles", $realtime, index, line[39:32],
+                 port_stalls - stalls_before);
+      if (line[71] && port_stalls - stalls_before != int'(line[63:52]))
+        fail($sformatf("beat %0d (tuser %02h) held back %0d clk_core cycles at the port, the scheduler model gives %0d",
+                       index, line[39:32], port_stalls - stalls_before, line[63:52]));
     end
     driver_done = 1'b1;
   endtask
@@ -978,6 +1064,7 @@ module natoma_bdm_tb;
           ar_count++;
           ar_cycle = cfg_cycle;
           ar_core_cycle = core_cycle;
+          ar_core_edge = core_edge_now();
         end
         if (s_axil_rvalid && s_axil_rready) begin
           r_count++;
@@ -1099,6 +1186,29 @@ module natoma_bdm_tb;
     read_expect(ADDR_DROPS, model_drops, RESP_OKAY, {what, ", DROPS"});
     read_expect(ADDR_CUTS, model_cuts, RESP_OKAY, {what, ", CUTS"});
     read_expect(ADDR_STRAYS, model_strays, RESP_OKAY, {what, ", STRAYS"});
+    read_stalls({what, ", STALLS"});
+  endtask
+
+  // STALLS exactly as it stood before the clk_core edge that accepted the
+  // address, whatever the port is doing
+  task automatic read_stalls(input string what, input int r_delay = 0, input bit immediate = 1'b0);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] expected;
+    axil_read(ADDR_STALLS, data, response, r_delay, immediate);
+    if (core_cycle - ar_core_edge >= EDGE_HISTORY - 2) begin
+      fail({what, ": read answered too late to judge"});
+      return;
+    end
+    expected = stall_after[(ar_core_edge - 1) % EDGE_HISTORY];
+    if (stall_after[ar_core_edge % EDGE_HISTORY] != expected)
+      stall_reads_counting++;
+    if (verbose)
+      $display("%0.1f ns: %s: STALLS %0d at clk_core edge %0d, expected %0d", $realtime, what, data, ar_core_edge,
+               expected);
+    if (response != RESP_OKAY || data != expected)
+      fail($sformatf("%s: read of STALLS accepted at clk_core edge %0d gave %0d resp %0d, expected %0d", what,
+                     ar_core_edge, data, response, expected));
   endtask
 
   // the bench's own counts against the generator's
@@ -1765,21 +1875,62 @@ module natoma_bdm_tb;
     interval_ns = burst_start_ns[first + 3] - burst_start_ns[first + 1];
   endtask
 
+  // Two 40-symbol bursts take buffers 0 and 1 with the decoder held, and a
+  // 512-symbol burst buffer 2. The first is let out and the second held in its
+  // trace, so that two more 512-symbol bursts take buffers 0 and 3. Once the
+  // second is out, the last burst waits in buffer 1 beside the older one in
+  // buffer 3, which must take the slot that the burst in buffer 2 leaves.
+  task automatic search_order_held_round(output real interval_ns);
+    int first;
+    wait (driver_parked);
+    settle_output(100000.0);
+    first = opened_bursts;
+    ready_pause = 1'b1;
+    release_marker();
+    wait (driver_parked);
+    ready_pause = 1'b0;
+    wait_burst_out(first, 40000);
+    ready_pause = 1'b1;
+    release_marker();
+    wait (driver_parked);
+    if (out_burst > first + 1)
+      fail("scenario: the second 40-symbol burst left its buffer before the last burst came");
+    ready_pause = 1'b0;
+    wait_burst_out(first + 1, 40000);
+    release_marker();
+    wait_burst_out(first + 4, 400000);
+    interval_ns = burst_start_ns[first + 4] - burst_start_ns[first + 2];
+  endtask
+
   task automatic test_order();
     real in_order_ns;
     real reversed_ns;
-    watchdog_ns = 700000.0;
+    real held_ns;
+    real model_ns;
+    watchdog_ns = 900000.0;
     load_case("order");
     initial_reset();
     start_stimulus();
 
     search_order_round(1'b0, in_order_ns);
     search_order_round(1'b1, reversed_ns);
+    search_order_held_round(held_ns);
     $display("order: older waiting burst out %0.1f ns after the burst it follows, %0.1f ns from the higher buffer",
              in_order_ns, reversed_ns);
     if (reversed_ns - in_order_ns > 2.0 * fec_period_ns || in_order_ns - reversed_ns > 2.0 * fec_period_ns)
       fail($sformatf("the older of two waiting bursts starts out %0.1f ns after the burst before it from buffer 3, %0.1f ns from buffer 0",
                      reversed_ns, in_order_ns));
+
+    // The scheduler model takes the oldest burst first, so a search order
+    // that both rounds get wrong alike shows against it.
+    model_ns = real'(settings[SETTING_ORDER_PS]) / 1000.0;
+    if (in_order_ns - model_ns > 2.0 * fec_period_ns || model_ns - in_order_ns > 2.0 * fec_period_ns)
+      fail($sformatf("the older of two waiting bursts starts out %0.1f ns after the burst before it, the scheduler model gives %0.1f ns",
+                     in_order_ns, model_ns));
+    $display("order: older waiting burst out %0.1f ns after the burst it follows, younger in buffer 1", held_ns);
+    if (held_ns - model_ns > 2.0 * fec_period_ns || model_ns - held_ns > 2.0 * fec_period_ns)
+      fail($sformatf("the older of two waiting bursts, in buffer 3 beside a younger one in buffer 1, starts out %0.1f ns after the burst before it, the scheduler model gives %0.1f ns",
+                     held_ns, model_ns));
 
     drain_output(200000.0);
     check_counters("end of run");
@@ -2045,6 +2196,121 @@ module natoma_bdm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stall rounds
+  // --------------------------------------------------------------------------
+
+  bit stall_reading     = 1'b0;
+  bit stall_reader_busy = 1'b0;
+
+  task automatic read_stalls_continuously(input string what);
+    stall_reader_busy = 1'b1;
+    while (stall_reading)
+      read_stalls(what, random_range(0, 1));
+    stall_reader_busy = 1'b0;
+  endtask
+
+  task automatic start_stall_reads(input string what);
+    stall_reading = 1'b1;
+    fork
+      read_stalls_continuously(what);
+    join_none
+    wait (stall_reader_busy);
+  endtask
+
+  task automatic stop_stall_reads();
+    stall_reading = 1'b0;
+    wait (!stall_reader_busy);
+  endtask
+
+  // Each held pair of short bursts offers the second frequency beat 0 to 8
+  // cycles after the first burst's last symbol, and the case data gives the
+  // cycles that the port holds it back. Then five bursts take the four
+  // buffers, and the last waits at the port until a reset comes in the
+  // middle of its stall. STALLS is read back to back through the short stalls
+  // and through the first core reset, and then once in the first cycle after
+  // each reset, ahead of ID or after it.
+  task automatic stall_rounds();
+    string       where;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          first;
+    int          waited;
+    int          kind;
+    bit          core;
+    bit          cfg;
+
+    write_expect(ADDR_LOOP_GAIN, settings[SETTING_GAIN_RESET], 4'hF, RESP_OKAY, "LOOP_GAIN before the stall rounds");
+    write_expect(ADDR_STEP_COST, settings[SETTING_COST_RESET], 4'hF, RESP_OKAY, "STEP_COST before the stall rounds");
+
+    // after a tlast
+    for (int round = 0; round < STALL_GAP_ROUNDS; round++) begin
+      wait (driver_parked);
+      settle_output(100000.0);
+      repeat (round % 2)
+        align_core();
+      start_stall_reads("STALLS after a tlast");
+      release_marker();
+      wait (driver_parked);
+      repeat (8)
+        align_core();
+      stop_stall_reads();
+      check_counters($sformatf("after the stall round with a gap of %0d cycles", round));
+    end
+
+    // every buffer taken, then a reset in mid-stall
+    for (int round = 0; round < STALL_RESET_ROUNDS; round++) begin
+      wait (driver_parked);
+      settle_output(200000.0);
+      first = opened_bursts;
+      release_marker();
+
+      // kinds: 0 rst_core_n with reads through it, 1 rst_core_n, 2 rst_cfg_n, 3 both
+      kind  = (round + 1) / 2;
+      core  = kind != 2;
+      cfg   = kind >= 2;
+      where = core ? "rst_core_n" : "rst_cfg_n";
+      if (core && cfg)
+        where = "rst_core_n and rst_cfg_n";
+      where = {where, " in mid-stall"};
+
+      waited = STALL_RESET_AFTER / 2;
+      wait (stall_run >= waited);
+      if (kind == 0)
+        start_stall_reads({"STALLS across ", where});
+      waited = STALL_RESET_AFTER + random_range(0, 3);
+      wait (stall_run >= waited);
+      #(random_range(0, 99) * period_ns / 100.0);
+      pulse_resets(core ? CORE_RESET_NS : 0.0, 0.0, cfg ? CFG_RESET_NS : 0.0);
+
+      if (kind == 0) begin
+        repeat (16)
+          align_core();
+        stop_stall_reads();
+      end else if (round % 2 == 1) begin
+        read_stalls({"first read after ", where}, 0, 1'b1);
+        read_expect(ADDR_ID, ID_VALUE, RESP_OKAY, {"ID after ", where});
+      end else begin
+        axil_read(ADDR_ID, data, response, 0, 1'b1);
+        if (response != RESP_OKAY || data != ID_VALUE)
+          fail($sformatf("first read after %s: ID gave %08h resp %0d", where, data, response));
+        read_stalls({"STALLS after ", where});
+      end
+
+      // The waiting beat is taken once the core leaves reset and sees a free buffer.
+      wait (opened_bursts > first + STALL_BUFFERS);
+      if (core && stall_count != CORE_RELEASE_STALLS)
+        fail($sformatf("%s: %0d stalls counted after the release, expected %0d", where, stall_count,
+                       CORE_RELEASE_STALLS));
+      check_counters({"after ", where});
+    end
+
+    if (stall_runs_one == 0 || stall_runs_few == 0 || stall_runs_many == 0 || stall_reads_counting == 0)
+      fail("scenario: the stall rounds missed a stall length or a read in a cycle that counts");
+    $display("stalls: %0d runs of one cycle, %0d of 2 to 63, %0d longer; %0d of the reads accepted in a cycle that counted",
+             stall_runs_one, stall_runs_few, stall_runs_many, stall_reads_counting);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Counters and register access
   // --------------------------------------------------------------------------
 
@@ -2054,14 +2320,15 @@ module natoma_bdm_tb;
     logic [1:0]  response;
     logic [1:0]  write_response;
     longint      write_cycle;
-    watchdog_ns = 600000.0;
+    watchdog_ns = 900000.0;
     load_case("counters");
     initial_reset();
     check_reset_registers("after reset");
     start_stimulus();
-    while (!driver_done) begin
+    while (!driver_done && !driver_parked) begin
       check_counter_in_flight(ADDR_SYMBOLS, "SYMBOLS");
       check_counter_in_flight(ADDR_BURSTS, "BURSTS");
+      read_stalls("STALLS while counting");
     end
 
     // A decoder-side reset in the forward pass of a burst that holds two
@@ -2073,20 +2340,22 @@ module natoma_bdm_tb;
     pulse_resets(0.0, FEC_RESET_NS, 0.0);
     check_counters("after the decoder-side reset");
 
-    drain_output(300000.0);
+    wait (driver_parked);
+    settle_output(300000.0);
     check_counters("end of traffic");
     check_case_counters();
 
     // errors change nothing
     read_expect(ADDR_UNMAPPED, 32'h0, RESP_SLVERR, "unmapped read 0C");
-    read_expect(8'h24, 32'h0, RESP_SLVERR, "unmapped read 24");
+    read_expect(ADDR_PAST_MAP, 32'h0, RESP_SLVERR, "unmapped read 28");
     read_expect(8'h80, 32'h0, RESP_SLVERR, "unmapped read 80");
     read_expect(8'hFC, 32'h0, RESP_SLVERR, "unmapped read FC");
     write_expect(ADDR_ID, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "write to ID");
     write_expect(ADDR_BURSTS, 32'h0, 4'hF, RESP_SLVERR, "write to BURSTS");
     write_expect(ADDR_STRAYS, 32'h0, 4'hF, RESP_SLVERR, "write to STRAYS");
     write_expect(ADDR_UNMAPPED, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write 0C");
-    write_expect(8'h24, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write 24");
+    write_expect(ADDR_STALLS, 32'h0, 4'hF, RESP_SLVERR, "write to STALLS");
+    write_expect(ADDR_PAST_MAP, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write 28");
     check_reset_registers("after the refused writes");
     check_counters("after the refused writes");
 
@@ -2122,6 +2391,10 @@ module natoma_bdm_tb;
     $display("counters: write accepted in cfg cycles %0d/%0d, read in %0d, read %08h", aw_cycle, w_cycle, ar_cycle,
              data);
     read_expect(ADDR_LOOP_GAIN, 32'h6, RESP_OKAY, "LOOP_GAIN after the write and read together");
+    check_counters("after the register access");
+
+    stall_rounds();
+    drain_output(300000.0);
     check_counters("end of run");
   endtask
 

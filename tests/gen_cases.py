@@ -25,10 +25,12 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # stimulus.hex, one channelizer beat a line, 18 digits:
 #   [71:68] flags     bit 0 writes LOOP_GAIN and STEP_COST before the beat,
 #                     bit 1 holds the beat until the run releases it,
-#                     bit 2 times the burst's first output beat
+#                     bit 2 times the burst's first output beat,
+#                     bit 3 gives the cycles that the port holds the beat
+#                     back, in the cost field
 #   [67:64] gain      LOOP_GAIN for flag bit 0, or the value that a
 #                     crossing round writes
-#   [63:52] cost      STEP_COST, likewise
+#   [63:52] cost      STEP_COST, likewise, or the cycles for flag bit 3
 #   [51:44] idle      clk_core cycles with tvalid low before the beat
 #   [40]    tlast
 #   [39:32] tuser
@@ -47,11 +49,14 @@ CASES = os.path.join(ROOT, "tests", "cases")
 #           (FFFFFFFF where the run's random resets decide them)
 #   7, 8    LOOP_GAIN and STEP_COST reset values
 #   9..15   for each timed burst in order, clk_core cycles from the edge that
-#           accepts its last symbol to its first output FIFO write
+#           accepts its last symbol to its first output FIFO write; the order
+#           case has none, and 9 holds the ps from the first beat of its first
+#           round's first 512-symbol burst to that of the older waiting burst
 
 FLAG_PROGRAM = 1
 FLAG_HOLD = 2
 FLAG_TIMED = 4
+FLAG_WAITS = 8
 NOT_FIXED = 0xFFFFFFFF
 
 GAIN_RESET = 4
@@ -77,6 +82,15 @@ CROSSING_LATCH_EDGE = 5
 CROSSING_LENGTH = 8
 CROSSING_GAINS = (0, 1, 2)
 CROSSING_COSTS = (0x000, 0x020, 0x048)
+
+# Stall rounds: short bursts two by two with 0 to 8 idle cycles between them,
+# then rounds of five bursts for the four buffers, the last of which must wait
+# long enough for the run to reset the block in mid-stall.
+STALL_GAPS = 9
+STALL_SHORT = 4
+STALL_LONG = 24
+STALL_LONG_MIN = 100
+STALL_RESET_ROUNDS = 7
 
 
 # ============================================================================
@@ -114,8 +128,10 @@ class Case:
         self.beats = []
         self.registers = (GAIN_RESET, COST_RESET)
         self.counts_from = 0
+        self.counts_to = None
         self.counts_fixed = True
         self.timed = []
+        self.order_interval_ps = None
 
     def stray(self, count=1, idle=0):
         for _ in range(count):
@@ -128,14 +144,15 @@ class Case:
 
     def burst(self, length, tag, idle=0, gap=0, first_gap=None, amplitude=AMPLITUDE, es_n0_db=8.0, freq_turns=None,
               residual=0.0, ramp=0.0, program=None, registers=None, hold_at=None, junk=False, tail_marker=False,
-              timed=None):
+              timed=None, waits=None):
         """Append a frequency beat and length symbols (cut at 512 by the framing).
 
         gap is the idle time before each symbol, or a (low, high) range drawn
         per symbol. program writes the registers through the bench before the
         burst, registers states what the run leaves in them without a write,
-        hold_at marks beat 0 (the frequency beat) or symbol k + 1, and timed
-        gives the cycles from the last symbol to the first FIFO write.
+        hold_at marks beat 0 (the frequency beat) or symbol k + 1, timed
+        gives the cycles from the last symbol to the first FIFO write, and
+        waits the cycles that the port holds the frequency beat back.
         """
         if freq_turns is None:
             freq_turns = self.random.uniform(-0.03, 0.03)
@@ -155,6 +172,10 @@ class Case:
         if timed is not None:
             first.flags |= FLAG_TIMED
             self.timed.append(timed)
+        if waits is not None:
+            assert program is None, "the cost field holds either STEP_COST or the stall cycles"
+            first.flags |= FLAG_WAITS
+            first.cost = waits
         beats = [first]
 
         for k, (i, q) in enumerate(raw):
@@ -228,7 +249,7 @@ def expected_lines(bursts):
 
 def write_case(case):
     _, bursts = frame(case.beats)
-    counts, _ = frame(case.beats[case.counts_from:])
+    counts, _ = frame(case.beats[case.counts_from:case.counts_to])
     lines = expected_lines(bursts)
 
     folder = os.path.join(CASES, case.name)
@@ -242,6 +263,9 @@ def write_case(case):
     if not case.counts_fixed:
         fixed = [NOT_FIXED] * 5
     settings = [len(case.beats), len(lines)] + fixed + [GAIN_RESET, COST_RESET] + case.timed
+    if case.order_interval_ps is not None:
+        assert not case.timed, "%s: a timed burst and the order interval share an entry" % case.name
+        settings.append(case.order_interval_ps)
     assert len(settings) <= 16, "%s: too many timed bursts" % case.name
     with open(os.path.join(folder, "settings.hex"), "w") as handle:
         handle.write("\n".join("%08x" % value for value in settings) + "\n")
@@ -382,11 +406,19 @@ def order():
     case.burst(16, 0x7F)
 
     # two bursts waiting for a slot, the older in buffer 0 and then in buffer 3
+    lengths = [40, 512, 512, 512, 512]
     for round_tag in (0xB0, 0xB8):
-        case.burst(40, round_tag, hold_at=0)
-        for index in range(1, 4):
-            case.burst(512, round_tag + index)
-        case.burst(512, round_tag + 4, hold_at=0 if round_tag == 0xB8 else None)
+        for index, length in enumerate(lengths):
+            case.burst(length, round_tag + index, hold_at=0 if index == 0 or index == 4 and round_tag == 0xB8 else None)
+
+    # two 40-symbol bursts held in buffers 0 and 1 by the decoder, so that the
+    # older waiting burst takes buffer 3 and the younger then buffer 1
+    for index, length in enumerate([40, 40, 512, 512, 512, 512]):
+        case.burst(length, 0xC0 + index, hold_at=0 if index in (0, 3, 5) else None)
+
+    # The first round runs as the scheduler model does, oldest first.
+    bursts = scheduler_model.simulate(lengths)["bursts"]
+    case.order_interval_ps = bursts[3].first_beat_ps - bursts[1].first_beat_ps
     return case
 
 
@@ -561,7 +593,27 @@ def counters():
     case.empty(0xE7)
     case.stray(count=3)
     case.burst(3, 0xE8, idle=1)
+    case.counts_to = len(case.beats)
+    stall_rounds(case)
     return case
+
+
+def stall_rounds(case):
+    """Held pairs of short bursts whose second frequency beat follows the first burst's last symbol after 0 to 8
+    idle cycles, then rounds of five bursts for the four buffers, in which the run resets the block in mid-stall."""
+    reset = (GAIN_RESET, COST_RESET)
+    for gap in range(STALL_GAPS):
+        waits = scheduler_model.simulate([STALL_SHORT] * 2, gaps=[0, gap])["bursts"][1].port_stalls
+        case.burst(STALL_SHORT, 2 * gap, registers=reset, hold_at=0)
+        case.burst(STALL_SHORT, 2 * gap + 1, idle=gap, registers=reset, waits=waits)
+
+    lengths = [STALL_LONG] * (scheduler_model.BUFFERS + 1)
+    waits = scheduler_model.simulate(lengths)["bursts"][-1].port_stalls
+    assert waits >= STALL_LONG_MIN, "stall rounds: the last burst waits only %d cycles" % waits
+    for round_index in range(STALL_RESET_ROUNDS):
+        for index in range(len(lengths)):
+            case.burst(STALL_LONG, 0x20 + 8 * round_index + index, registers=reset,
+                       hold_at=0 if index == 0 else None)
 
 
 # ============================================================================
