@@ -102,23 +102,23 @@ set_output_delay {*}$test_fec  -min 0.0  [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Each reset pin is asynchronous and reaches only the two stages of its
+# Each reset pin is asynchronous and is sampled only by the first stage of its
 # synchronizers, where it is bounded to 3 ns.
-set core_reset_pins [get_pins {u_rsync_core.stage*_reg/RESET_B u_rsync_core_fec.stage*_reg/RESET_B}]
+set core_reset_pins [get_pins {u_rsync_core.stage1_q_reg/D u_rsync_core_fec.stage1_q_reg/D}]
 set_max_delay 3.0 -from [get_ports rst_core_n] -to $core_reset_pins
-# The release is retimed by the synchronizer, so it has no hold check.
+# The first stage may go metastable by design, so it has no hold check.
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_pins
 
 # rst_fec_n is bounded the same way into both of its synchronizers.
-set fec_reset_pins [get_pins {u_rsync_fec.stage*_reg/RESET_B u_rsync_fec_core.stage*_reg/RESET_B}]
+set fec_reset_pins [get_pins {u_rsync_fec.stage1_q_reg/D u_rsync_fec_core.stage1_q_reg/D}]
 set_max_delay 3.0 -from [get_ports rst_fec_n] -to $fec_reset_pins
-# The release is retimed by both synchronizers, so it has no hold check.
+# The first stages may go metastable by design, so they have no hold check.
 set_false_path -hold -from [get_ports rst_fec_n] -to $fec_reset_pins
 
 # rst_cfg_n is bounded the same way into its synchronizer.
-set cfg_reset_pins [get_pins {u_rsync_cfg.stage*_reg/RESET_B}]
+set cfg_reset_pins [get_pins {u_rsync_cfg.stage1_q_reg/D}]
 set_max_delay 3.0 -from [get_ports rst_cfg_n] -to $cfg_reset_pins
-# The release is retimed by the synchronizer, so it has no hold check.
+# The first stage may go metastable by design, so it has no hold check.
 set_false_path -hold -from [get_ports rst_cfg_n] -to $cfg_reset_pins
 
 # ----------------------------------------------------------------------------

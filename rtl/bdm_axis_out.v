@@ -23,7 +23,7 @@ module bdm_axis_out (
 // Core reset
 // ----------------------------------------------------------------------------
 
-// The core reset asserts asynchronously to clk_fec, so it is resampled here.
+// The closing beat follows the read side's clear by two more clk_fec edges.
 wire core_ready;
 
 bdm_sync #(

@@ -85,7 +85,7 @@ wire response_next     = write_fire | (s_axil_bvalid & ~s_axil_bready);
 wire write_gain = write_fire & (write_word == WORD_LOOP_GAIN);
 wire write_cost = write_fire & (write_word == WORD_STEP_COST);
 
-// Handshake registers clear asynchronously, so the ready outputs fall as soon as the reset is asserted.
+// Handshake registers clear on the reset net, so the ready outputs fall just after the edge that asserts it.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         address_held   <= 1'b0;

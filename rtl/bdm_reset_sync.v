@@ -9,18 +9,16 @@ module bdm_reset_sync (
     output wire rst_out_n
 );
 
-// Asynchronous assert, synchronous release
+// Assert and release in step with the clock
+// The pin is sampled like any other asynchronous input, so that the reset net
+// changes only just after an edge and every register that samples logic
+// behind it sees a timed change. The clock runs for the whole reset.
 reg stage1_q;
 reg stage2_q;
 
-always @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-        stage1_q <= 1'b0;
-        stage2_q <= 1'b0;
-    end else begin
-        stage1_q <= 1'b1;
-        stage2_q <= stage1_q;
-    end
+always @(posedge clk) begin
+    stage1_q <= rst_in_n;
+    stage2_q <= stage1_q;
 end
 
 // The pin drives the resets directly in scan so that the scan flops are controllable.

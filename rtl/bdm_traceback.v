@@ -49,7 +49,7 @@ localparam [1:0] STEP_DOWN = 2'b11;
 // Decoder reset
 // ----------------------------------------------------------------------------
 
-// The decoder reset asserts asynchronously, so it is resampled before it steers the passes.
+// The decoder reset steers the passes two clk_core edges after the write side clears.
 wire fec_ready;
 
 bdm_sync #(

@@ -111,23 +111,23 @@ reason = "FIFO words are read only after the synchronised write pointer has pass
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_rsync_core.stage1_q_reg", "u_rsync_core.stage2_q_reg", "u_rsync_core_fec.stage1_q_reg", "u_rsync_core_fec.stage2_q_reg"]
+to     = ["u_rsync_core.stage1_q_reg", "u_rsync_core_fec.stage1_q_reg"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through two stages in each domain that the core reset clears"
+reason = "asynchronous pin, sampled by two stages in each domain that the core reset clears"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_fec_n"]
-to     = ["u_rsync_fec.stage1_q_reg", "u_rsync_fec.stage2_q_reg", "u_rsync_fec_core.stage1_q_reg", "u_rsync_fec_core.stage2_q_reg"]
+to     = ["u_rsync_fec.stage1_q_reg", "u_rsync_fec_core.stage1_q_reg"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through two stages in the decoder and core domains"
+reason = "asynchronous pin, sampled by two stages in the decoder and core domains"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cfg_n"]
-to     = ["u_rsync_cfg.stage1_q_reg", "u_rsync_cfg.stage2_q_reg"]
+to     = ["u_rsync_cfg.stage1_q_reg"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through two stages in the register domain"
+reason = "asynchronous pin, sampled by two stages in the register domain"
 
 # ----------------------------------------------------------------------------
 # Registers that synthesis merged
