@@ -58,7 +58,11 @@ end
 
 wire [4:0] write_level = write_bin_next - read_bin_seen;
 
-always @(posedge wr_clk or negedge wr_rst_n) begin
+// Each side clears synchronously, so that the other domain's registers, which
+// its reset does not clear, see its pointers and flags change only over timed
+// paths. The read synchronizer clears through its own cells' clear arcs,
+// which timing does not cover, so full is held low during the reset.
+always @(posedge wr_clk) begin
     if (!wr_rst_n) begin
         write_bin  <= 5'd0;
         write_gray <= 5'd0;
@@ -68,7 +72,7 @@ always @(posedge wr_clk or negedge wr_rst_n) begin
     end
 end
 
-assign wr_full = (write_level >= FULL_LEVEL);
+assign wr_full = wr_rst_n & (write_level >= FULL_LEVEL);
 
 // ----------------------------------------------------------------------------
 // Read side
@@ -79,7 +83,9 @@ wire [4:0] write_gray_seen;
 wire [4:0] read_bin_next  = read_bin + {4'd0, rd_en};
 wire [4:0] read_gray_next = read_bin_next ^ {1'b0, read_bin_next[4:1]};
 
-always @(posedge rd_clk or negedge rd_rst_n) begin
+// Empty is set by the synchronous clear, which also masks the write
+// synchronizer's clear.
+always @(posedge rd_clk) begin
     if (!rd_rst_n) begin
         read_bin  <= 5'd0;
         read_gray <= 5'd0;
