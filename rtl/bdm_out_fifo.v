@@ -58,11 +58,11 @@ end
 
 wire [4:0] write_level = write_bin_next - read_bin_seen;
 
-// Each side clears synchronously, so that the other domain's registers, which
-// its reset does not clear, see its pointers and flags change only over timed
-// paths. The read synchronizer clears through its own cells' clear arcs,
-// which timing does not cover, so full is held low during the reset.
-always @(posedge wr_clk) begin
+// The write side keeps its asynchronous clear, because its gated clock stops
+// during a core reset. The traceback, which rst_fec_n does not clear, samples
+// full, so full is held low by the reset net itself while the clear acts
+// through clear arcs that timing does not cover.
+always @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
         write_bin  <= 5'd0;
         write_gray <= 5'd0;
@@ -83,8 +83,10 @@ wire [4:0] write_gray_seen;
 wire [4:0] read_bin_next  = read_bin + {4'd0, rd_en};
 wire [4:0] read_gray_next = read_bin_next ^ {1'b0, read_bin_next[4:1]};
 
-// Empty is set by the synchronous clear, which also masks the write
-// synchronizer's clear.
+// The read side clears synchronously on its free-running clock, so that the
+// decoder port registers, which rst_core_n does not clear, see its pointer and
+// empty flag change over timed paths. The clear also masks the write
+// synchronizer's asynchronous clear at empty.
 always @(posedge rd_clk) begin
     if (!rd_rst_n) begin
         read_bin  <= 5'd0;
