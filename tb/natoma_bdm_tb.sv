@@ -3,11 +3,6 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-// A patched copy of the bench reads the cases of its own copy.
-`ifndef CASE_FOLDER
-`define CASE_FOLDER "tests/cases/"
-`endif
-
 module natoma_bdm_tb;
 
   // ==========================================================================
@@ -58,6 +53,10 @@ module natoma_bdm_tb;
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam int  READY_EDGES    = 16;
 
+  // edges of its own clock from a pin's rise to the ready outputs in func
+  localparam int  CORE_READY_EDGES = 4;
+  localparam int  CFG_READY_EDGES  = 3;
+
   // The first burst after rst_core_n writes its first beat to the output FIFO
   // 18n + 37 clk_core cycles after the edge that accepts its last symbol, one
   // more for an odd n, and m_axis_tvalid rises at the fourth clk_fec edge after
@@ -66,10 +65,10 @@ module natoma_bdm_tb;
   localparam int LONE_SYMBOL_CYCLES = 18;
   localparam int LONE_FEC_EDGES     = 4;
 
-  // A lone burst keeps its output whole when rst_fec_n falls more than nine
+  // A lone burst keeps its output whole when rst_fec_n falls more than eleven
   // clk_core edges before its first FIFO write, its forward pass waiting for
   // the release, and loses the beats not yet taken when it falls later.
-  localparam int FEC_KEEP_CYCLES = 9;
+  localparam int FEC_KEEP_CYCLES = 11;
 
   // reset sweeps across an output FIFO transfer, in clk_core cycles from the
   // first write of a three-symbol burst
@@ -79,10 +78,15 @@ module natoma_bdm_tb;
   localparam int SWEEP_LAST       = 14;
   localparam int SWEEP_STEPS      = 3;
 
-  // Register crossing rounds, in clk_core cycles from the clk_cfg edge that
-  // starts a round. The reset pin falls inside one cycle of CROSSING_STEPS,
-  // at a fraction of the cycle that moves from round to round.
-  localparam int CROSSING_STEPS         = 8;
+  // Register crossing rounds, in clk_core edges from the clk_cfg edge that
+  // starts a round, clk_cfg edges being the even ones. The reset pin falls
+  // inside one cycle from CROSSING_FIRST_STEP to CROSSING_LAST_STEP, at a
+  // fraction of the cycle that moves from round to round. The first steps
+  // fall before the start, so that the two clk_cfg edges that still take a
+  // transfer move across every transfer of the round.
+  localparam int CROSSING_FIRST_STEP    = -4;
+  localparam int CROSSING_LAST_STEP     = 7;
+  localparam int CROSSING_LEAD_EDGES    = 4;
   localparam int CROSSING_ACCEPT_EDGE   = 2;
   localparam int CROSSING_BEAT_EDGE     = 3;
   localparam int CROSSING_WRITE_EDGE    = 4;
@@ -293,6 +297,77 @@ module natoma_bdm_tb;
     #(drive_delay_ns);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reset nets
+  // --------------------------------------------------------------------------
+
+  // Every domain that a pin reaches samples it with two stages on its own
+  // tree clock, so the domain enters reset just after the second edge that
+  // samples the pin low and leaves it just after the second that samples it
+  // high. Registers with an asynchronous clear still run at those first two
+  // edges, and synchronous resets act from the third. In scan mode the pins
+  // act directly. Each clock process reads its nets before it moves them on.
+  bit core_stage     = 1'b1;
+  bit core_net       = 1'b1;
+  bit cfg_stage      = 1'b1;
+  bit cfg_net        = 1'b1;
+  bit fec_stage      = 1'b1;
+  bit fec_net        = 1'b1;
+  bit core_fec_stage = 1'b1;
+  bit core_fec_net   = 1'b1;
+  bit core_fec_read  = 1'b1;
+
+  // in reset at the last edge, and reset once since the start (state is
+  // judged only from then)
+  bit core_held      = 1'b0;
+  bit cfg_held       = 1'b0;
+  bit fec_held       = 1'b0;
+  bit core_fec_held  = 1'b0;
+  bit core_known     = 1'b0;
+  bit cfg_known      = 1'b0;
+  bit fec_known      = 1'b0;
+
+  // edges of each domain since its pin last changed, for the messages
+  bit core_pin_seen  = 1'b1;
+  bit cfg_pin_seen   = 1'b1;
+  bit fec_pin_seen   = 1'b1;
+  int core_pin_edges = 0;
+  int cfg_pin_edges  = 0;
+  int fec_pin_edges  = 0;
+
+  always @(posedge scan_clk) begin
+    if (scan_mode) begin
+      core_net       = core_stage;
+      core_stage     = rst_core_n;
+      cfg_net        = cfg_stage;
+      cfg_stage      = rst_cfg_n;
+      fec_net        = fec_stage;
+      fec_stage      = rst_fec_n;
+      core_fec_read  = core_fec_net;
+      core_fec_net   = core_fec_stage;
+      core_fec_stage = rst_core_n;
+    end
+  end
+
+  function automatic string pin_edge(input string pin, input bit level, input int edges);
+    return $sformatf("edge %0d after %s %s", edges, pin, level ? "rose" : "fell");
+  endfunction
+
+  // A pin changes at least 0.1 ns away from every clk_core and clk_fec edge,
+  // so that the bench and the synchronizers agree on the edge that samples it.
+  task automatic clear_of_edges();
+    real last_core;
+    real last_fec;
+    forever begin
+      last_core = core_edge_ns[core_cycle % EDGE_HISTORY];
+      last_fec  = fec_edge_ns[fec_cycle % EDGE_HISTORY];
+      if ($realtime - last_core >= 0.1 && last_core + period_ns - $realtime >= 0.1 &&
+          $realtime - last_fec >= 0.1 && last_fec + fec_period_ns - $realtime >= 0.1)
+        return;
+      #(0.25);
+    end
+  endtask
+
   // ==========================================================================
   // Case data
   // ==========================================================================
@@ -301,7 +376,8 @@ module natoma_bdm_tb;
   // flags: bit 0 writes gain and cost before the beat, bit 1 holds the beat for the test,
   // bit 2 times the burst's first output beat against the next timed entry of the settings,
   // bit 3 expects the port to hold the beat back for cost clk_core cycles;
-  // a crossing round writes the gain or cost of its held beat
+  // a crossing round sets its register to the gain or cost of the held burst's first symbol,
+  // then writes that of its held beat
   logic [71:0] stimulus [0:STIMULUS_DEPTH-1];
 
   // expected line: {1'b0, agree, tlast, tuser[8:0], tdata[15:0]}
@@ -321,7 +397,7 @@ module natoma_bdm_tb;
     string folder;
     int    start;
 
-    folder = {`CASE_FOLDER, name, "/"};
+    folder = {"tests/cases/", name, "/"};
     for (int index = 0; index < SETTINGS_DEPTH; index++)
       settings[index] = 32'hFFFF_FFFF;
     $readmemh({folder, "settings.hex"}, settings);
@@ -439,13 +515,11 @@ module natoma_bdm_tb;
   // Stall counter
   // --------------------------------------------------------------------------
 
-  // A cycle with s_axis_tvalid high and s_axis_tready low counts once the
-  // core logic is out of reset, which it leaves at the second clk_core edge
-  // with rst_core_n high. STALLS takes a stall seen at one clk_core edge at the
-  // next, so a read accepted at edge n holds the stalls up to edge n - 2. A
-  // reset shorter than a clk_core cycle would escape this model, and the bench
-  // gives none.
-  int          core_high_edges = 0;
+  // A cycle with s_axis_tvalid high and s_axis_tready low counts when the
+  // core logic is out of reset at the edge that ends it. STALLS takes a stall
+  // seen at one clk_core edge at the next, so a read accepted at edge n holds
+  // the stalls up to edge n - 2. A stall seen at either of the two edges
+  // before the reset is lost with it.
   bit          stall_pending   = 1'b0;
   logic [31:0] stall_count     = 32'h0;
   logic [31:0] stall_after [0:EDGE_HISTORY-1];
@@ -462,10 +536,10 @@ module natoma_bdm_tb;
     return (core_edge_ns[core_cycle % EDGE_HISTORY] == $realtime) ? core_cycle : core_cycle + 1;
   endfunction
 
-  function automatic void stall_edge();
+  function automatic void stall_edge(input bit in_reset);
     bit counted;
-    counted = rst_core_n && core_high_edges >= 2 && s_axis_tvalid && !s_axis_tready;
-    if (!rst_core_n || core_high_edges < 2) begin
+    counted = !in_reset && s_axis_tvalid && !s_axis_tready;
+    if (in_reset) begin
       stall_count   = 32'h0;
       stall_pending = 1'b0;
     end else begin
@@ -473,10 +547,6 @@ module natoma_bdm_tb;
       stall_pending = counted;
     end
     stall_after[core_cycle % EDGE_HISTORY] = stall_count;
-    if (!rst_core_n)
-      core_high_edges = 0;
-    else if (core_high_edges < 2)
-      core_high_edges++;
 
     // runs of stalls by length
     if (counted) begin
@@ -494,12 +564,30 @@ module natoma_bdm_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    bit in_reset;
     core_cycle++;
     core_edge_ns[core_cycle % EDGE_HISTORY] = $realtime;
+
+    // reset net
+    in_reset = scan_mode ? !rst_core_n : !core_net;
+    if (!scan_mode) begin
+      core_net   = core_stage;
+      core_stage = rst_core_n;
+    end
+    if (rst_core_n != core_pin_seen) begin
+      core_pin_seen  = rst_core_n;
+      core_pin_edges = 0;
+    end
+    core_pin_edges++;
+    if (in_reset && !core_held)
+      core_reset_model();
+    core_held  = in_reset;
+    core_known = core_known || in_reset;
+
     symbols_seen[core_cycle[5:0]] = model_symbols;
     bursts_seen[core_cycle[5:0]]  = model_bursts;
-    stall_edge();
-    if (checks_on) begin
+    stall_edge(in_reset);
+    if (checks_on && core_known) begin
 
       // the channelizer side holds an offered beat too
       if (input_waiting && (!s_axis_tvalid || {s_axis_tlast, s_axis_tuser, s_axis_tdata} != input_waiting_beat))
@@ -508,18 +596,19 @@ module natoma_bdm_tb;
       input_waiting_beat = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
 
       // handshake
-      if (s_axis_tvalid && s_axis_tready) begin
+      if (in_reset) begin
+        if (s_axis_tready)
+          fail($sformatf("%s at clk_core %s", s_axis_tvalid ? "s_axis beat accepted" : "s_axis_tready high",
+                         pin_edge("rst_core_n", rst_core_n, core_pin_edges)));
+      end else if (s_axis_tvalid && s_axis_tready) begin
         input_accepted++;
         if (input_first_cycle < 0)
           input_first_cycle = core_cycle;
-        if (!rst_core_n)
-          fail("s_axis beat accepted while rst_core_n is asserted");
-        else
-          input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+        input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
       end
 
       // a burst with no free buffer waits before its frequency beat, never inside
-      if (rst_core_n && s_axis_tvalid && !s_axis_tready) begin
+      if (!in_reset && s_axis_tvalid && !s_axis_tready) begin
         if (frame_state == FRAME_BURST)
           fail($sformatf("s_axis_tready low inside burst %0d after its frequency beat and %0d symbols", frame_burst,
                          frame_symbols));
@@ -778,14 +867,47 @@ module natoma_bdm_tb;
       burst_complete();
   endfunction
 
+  // A core reset sets the close request at the fifth clk_fec edge after the
+  // fall, and the closing beat is presented at the first edge after that
+  // which frees the port.
+  longint close_from    = -1;
+  bit     closing_owed  = 1'b0;
+  bit     closing_shown = 1'b0;
+
   always @(posedge clk_fec) begin
+    bit in_reset;
+    bit core_in_reset;
+    bit port_free;
     fec_cycle++;
     fec_edge_ns[fec_cycle % EDGE_HISTORY] = $realtime;
-    if (checks_on) begin
-      if (!rst_fec_n) begin
+
+    // reset nets
+    in_reset      = scan_mode ? !rst_fec_n : !fec_net;
+    core_in_reset = scan_mode ? !rst_core_n : !core_fec_read;
+    if (!scan_mode) begin
+      fec_net        = fec_stage;
+      fec_stage      = rst_fec_n;
+      core_fec_read  = core_fec_net;
+      core_fec_net   = core_fec_stage;
+      core_fec_stage = rst_core_n;
+    end
+    if (rst_fec_n != fec_pin_seen) begin
+      fec_pin_seen  = rst_fec_n;
+      fec_pin_edges = 0;
+    end
+    fec_pin_edges++;
+    if (core_in_reset && !core_fec_held)
+      core_reset_decoder();
+    core_fec_held = core_in_reset;
+    if (in_reset && !fec_held)
+      fec_reset_model();
+    fec_held  = in_reset;
+    fec_known = fec_known || in_reset;
+
+    if (checks_on && fec_known) begin
+      if (in_reset) begin
         if (m_axis_tvalid)
-          fail("m_axis_tvalid high while rst_fec_n is asserted");
-        output_waiting = 1'b0;
+          fail({"m_axis_tvalid high at clk_fec ", pin_edge("rst_fec_n", rst_fec_n, fec_pin_edges)});
       end else begin
 
         // a presented beat stays until it is accepted
@@ -798,8 +920,19 @@ module natoma_bdm_tb;
         output_waiting      = m_axis_tvalid && !m_axis_tready;
         output_waiting_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
+        // closing beat on time
+        if (closing_owed && !(m_axis_tvalid && m_axis_tuser[8]))
+          fail($sformatf("burst %0d: no closing beat presented at clk_fec edge %0d after rst_core_n fell, the first from edge 6 on to free the port",
+                         out_burst, fec_cycle - close_from + 5));
+        else if (!closing_owed && !closing_shown && m_axis_tvalid && m_axis_tuser[8])
+          fail($sformatf("closing beat presented at clk_fec edge %0d after rst_core_n fell, not the first from edge 6 on to free the port",
+                         fec_cycle - close_from + 5));
+        closing_shown = m_axis_tvalid && m_axis_tuser[8];
+        port_free     = !m_axis_tvalid || m_axis_tready;
+
         if (m_axis_tvalid && m_axis_tready)
           output_beat({m_axis_tlast, m_axis_tuser, m_axis_tdata});
+        closing_owed = closing_due && out_open && close_from >= 0 && fec_cycle >= close_from && port_free;
       end
     end
   end
@@ -858,15 +991,10 @@ module natoma_bdm_tb;
   // Reset effects on the model
   // --------------------------------------------------------------------------
 
-  // Every burst opened so far is lost. A beat already presented may still
-  // leave, then a closing beat if the decoder is inside a burst.
+  // The core side starts afresh at the third clk_core edge after the fall:
+  // beats accepted at the first two are lost with the rest of its state, and
+  // the counters clear.
   function automatic void core_reset_model();
-    core_lost_limit = opened_bursts - 1;
-    if (skip_limit < opened_bursts - 1)
-      skip_limit = opened_bursts - 1;
-    stale_beats = m_axis_tvalid ? 1 : 0;
-    if (out_open)
-      closing_due = 1'b1;
     frame_state   = FRAME_WAIT;
     frame_symbols = 0;
     model_bursts  = 0;
@@ -876,9 +1004,29 @@ module natoma_bdm_tb;
     model_strays  = 0;
   endfunction
 
-  // The decoder side starts afresh. The burst being sent is abandoned, and the
-  // oldest burst not yet sent, or the one after an abandoned burst, may have
-  // been in its forward pass and be dropped.
+  // The FIFO read side clears synchronously at the third clk_fec edge that
+  // samples rst_core_n low, and every burst opened so far is lost. Beats taken
+  // up to that edge are ordinary beats, the beat presented after it may still
+  // leave, and a closing beat follows if the decoder is inside a burst. The
+  // model runs at the next edge, where that beat is seen.
+  int core_reset_beats = 0;
+
+  function automatic void core_reset_decoder();
+    core_lost_limit = opened_bursts - 1;
+    if (skip_limit < opened_bursts - 1)
+      skip_limit = opened_bursts - 1;
+    stale_beats = m_axis_tvalid ? 1 : 0;
+    if (out_open)
+      closing_due = 1'b1;
+    close_from       = fec_cycle + 2;
+    core_reset_beats = output_beats;
+  endfunction
+
+  // The decoder side starts afresh after the second clk_fec edge. The burst
+  // being sent is abandoned, and the oldest burst not yet sent, or the one
+  // after an abandoned burst, may have been in its forward pass and be dropped.
+  int fec_reset_beats = 0;
+
   function automatic void fec_reset_model();
     int limit;
     if (out_open) begin
@@ -891,9 +1039,12 @@ module natoma_bdm_tb;
       limit = opened_bursts - 1;
     if (skip_limit < limit)
       skip_limit = limit;
-    closing_due    = 1'b0;
-    stale_beats    = 0;
-    output_waiting = 1'b0;
+    closing_due     = 1'b0;
+    closing_owed    = 1'b0;
+    closing_shown   = 1'b0;
+    stale_beats     = 0;
+    output_waiting  = 1'b0;
+    fec_reset_beats = output_beats;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1010,27 +1161,41 @@ module natoma_bdm_tb;
   logic [1:0]  last_bresp = 2'b00;
   logic [1:0]  last_rresp = 2'b00;
   logic [31:0] last_rdata = 32'h0;
-  bit          cfg_reset_seen  = 1'b0;
   bit          b_waiting       = 1'b0;
   bit          r_waiting       = 1'b0;
   logic [1:0]  b_waiting_resp  = 2'b00;
   logic [33:0] r_waiting_value = 34'h0;
 
   always @(posedge clk_cfg) begin
+    bit in_reset;
     cfg_cycle++;
-    if (checks_on) begin
-      if (!rst_cfg_n) begin
 
-        // ready and response outputs low once a reset edge has passed
-        if (cfg_reset_seen && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-          fail("AXI4-Lite ready or valid high while rst_cfg_n is asserted");
-        if (s_axil_awvalid && s_axil_awready || s_axil_wvalid && s_axil_wready || s_axil_arvalid && s_axil_arready)
-          fail("AXI4-Lite transfer accepted while rst_cfg_n is asserted");
-        cfg_reset_seen = 1'b1;
+    // reset net
+    in_reset = scan_mode ? !rst_cfg_n : !cfg_net;
+    if (!scan_mode) begin
+      cfg_net   = cfg_stage;
+      cfg_stage = rst_cfg_n;
+    end
+    if (rst_cfg_n != cfg_pin_seen) begin
+      cfg_pin_seen  = rst_cfg_n;
+      cfg_pin_edges = 0;
+    end
+    cfg_pin_edges++;
+    if (in_reset && !cfg_held)
+      cfg_reset_model();
+    cfg_held  = in_reset;
+    cfg_known = cfg_known || in_reset;
+
+    if (checks_on && cfg_known) begin
+      if (in_reset) begin
+        if (s_axil_awvalid && s_axil_awready || s_axil_wvalid && s_axil_wready || s_axil_arvalid && s_axil_arready ||
+            s_axil_bvalid && s_axil_bready || s_axil_rvalid && s_axil_rready)
+          fail({"AXI4-Lite transfer accepted at clk_cfg ", pin_edge("rst_cfg_n", rst_cfg_n, cfg_pin_edges)});
+        else if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+          fail({"AXI4-Lite ready or valid high at clk_cfg ", pin_edge("rst_cfg_n", rst_cfg_n, cfg_pin_edges)});
         b_waiting = 1'b0;
         r_waiting = 1'b0;
       end else begin
-        cfg_reset_seen = 1'b0;
 
         // responses stay until accepted
         if (b_waiting && (!s_axil_bvalid || s_axil_bresp != b_waiting_resp))
@@ -1076,7 +1241,8 @@ module natoma_bdm_tb;
     end
   end
 
-  // A reset drops any transfer in flight, so the counts restart together.
+  // The register side starts afresh after the second clk_cfg edge, and any
+  // transfer in flight is lost, so the counts restart together.
   function automatic void cfg_reset_model();
     aw_count = 0;
     w_count  = 0;
@@ -1245,36 +1411,34 @@ module natoma_bdm_tb;
   // Resets
   // ==========================================================================
 
-  // A length of zero leaves that reset alone. Simultaneous resets apply the
-  // core effect before the decoder effect, as the hardware sees them.
+  // A length of zero leaves that reset alone. The clock processes apply each
+  // reset to the model once its domain is in reset.
   task automatic pulse_resets(input real core_ns, input real fec_ns, input real cfg_ns);
+    clear_of_edges();
     if (verbose)
       $display("%0.1f ns: resets core %0.1f fec %0.1f cfg %0.1f ns, %0d bursts opened, out %0d beat %0d", $realtime,
                core_ns, fec_ns, cfg_ns, opened_bursts, out_burst, out_beat);
     disarm_lone();
-    if (core_ns > 0.0) begin
+    if (core_ns > 0.0)
       rst_core_n = 1'b0;
-      core_reset_model();
-    end
-    if (fec_ns > 0.0) begin
+    if (fec_ns > 0.0)
       rst_fec_n = 1'b0;
-      fec_reset_model();
-    end
-    if (cfg_ns > 0.0) begin
+    if (cfg_ns > 0.0)
       rst_cfg_n = 1'b0;
-      cfg_reset_model();
-    end
     fork
       if (core_ns > 0.0) begin
         #(core_ns);
+        clear_of_edges();
         rst_core_n = 1'b1;
       end
       if (fec_ns > 0.0) begin
         #(fec_ns);
+        clear_of_edges();
         rst_fec_n = 1'b1;
       end
       if (cfg_ns > 0.0) begin
         #(cfg_ns);
+        clear_of_edges();
         rst_cfg_n = 1'b1;
       end
     join
@@ -1290,10 +1454,12 @@ module natoma_bdm_tb;
     if (shortest) begin
       pulse_resets(CORE_RESET_NS, FEC_RESET_NS, CFG_RESET_NS);
     end else begin
+      clear_of_edges();
       rst_core_n = 1'b0;
       rst_cfg_n  = 1'b0;
       rst_fec_n  = 1'b0;
       #200.0;
+      clear_of_edges();
       rst_core_n = 1'b1;
       rst_cfg_n  = 1'b1;
       rst_fec_n  = 1'b1;
@@ -1331,14 +1497,13 @@ module natoma_bdm_tb;
   // held for eight scan_clk cycles, the minimum counted in the slowest clock
   // that it reaches.
   task automatic change_mode(input bit scan);
+    clear_of_edges();
     rst_core_n = 1'b0;
     rst_fec_n  = 1'b0;
     rst_cfg_n  = 1'b0;
-    core_reset_model();
-    fec_reset_model();
-    cfg_reset_model();
     select_scan_mode(scan);
     #(scan ? 8.0 * SCAN_PERIOD_NS : CFG_RESET_NS);
+    clear_of_edges();
     rst_core_n = 1'b1;
     rst_fec_n  = 1'b1;
     rst_cfg_n  = 1'b1;
@@ -1358,18 +1523,17 @@ module natoma_bdm_tb;
     pin_name   = cfg ? "rst_cfg_n" : "rst_core_n";
     clock_name = scan_mode ? "scan_clk" : (cfg ? "clk_cfg" : "clk_core");
 
-    if (cfg) begin
+    clear_of_edges();
+    if (cfg)
       rst_cfg_n = 1'b0;
-      cfg_reset_model();
-    end else begin
+    else
       rst_core_n = 1'b0;
-      core_reset_model();
-    end
     if (scan_mode)
       #(8.0 * SCAN_PERIOD_NS);
     else
       #(cfg ? CFG_RESET_NS : CORE_RESET_NS);
     tree_edge(cfg);
+    clear_of_edges();
     if (cfg)
       rst_cfg_n = 1'b1;
     else
@@ -1400,6 +1564,9 @@ module natoma_bdm_tb;
     // func reference
     edges_to_ready(1'b0, core_func);
     edges_to_ready(1'b1, cfg_func);
+    if (core_func != CORE_READY_EDGES || cfg_func != CFG_READY_EDGES)
+      fail($sformatf("s_axis_tready and the AXI4-Lite address ready outputs rose %0d and %0d edges after their resets, expected %0d and %0d",
+                     core_func, cfg_func, CORE_READY_EDGES, CFG_READY_EDGES));
 
     // scan mode
     change_mode(1'b1);
@@ -1491,11 +1658,13 @@ module natoma_bdm_tb;
         edges = fec_edges_since(write_ns);
         places[edges > 7 ? 7 : edges]++;
       end
-      taken = output_beats - beats_before;
       pulse_resets(core ? CORE_RESET_NS : 0.0, core ? 0.0 : FEC_RESET_NS, 0.0);
       wait_output_quiet();
 
-      // outcome: 0 whole before any beat left, 1 lost, 2 cut, 3 whole
+      // Beats taken up to the second clk_fec edge after the fall are ordinary beats.
+      taken = (core ? core_reset_beats : fec_reset_beats) - beats_before;
+
+      // outcome: 0 whole before any beat was taken, 1 lost, 2 cut, 3 whole
       if (whole_bursts != whole_before)
         outcome = (taken == 0) ? 0 : 3;
       else if (output_beats != beats_before || closing_beats != closing_before)
@@ -1510,7 +1679,7 @@ module natoma_bdm_tb;
         fail($sformatf("rst_fec_n %0.2f clk_core cycles from the first FIFO write: outcome %0d, expected the burst whole",
                        (reset_ns - write_ns) / period_ns, outcome));
       if (!core && !kept && (outcome == 0 || outcome == 3 && taken < SWEEP_SYMBOLS))
-        fail($sformatf("rst_fec_n %0.2f clk_core cycles from the first FIFO write: the burst came out whole after %0d beats had left",
+        fail($sformatf("rst_fec_n %0.2f clk_core cycles from the first FIFO write: the burst came out whole with %0d beats taken by the second clk_fec edge",
                        (reset_ns - write_ns) / period_ns, taken));
       counts[outcome]++;
       rounds++;
@@ -1532,19 +1701,21 @@ module natoma_bdm_tb;
   // Resets across the register transfers between clk_cfg and clk_core
   // --------------------------------------------------------------------------
 
-  int crossing_counts [7];
+  int crossing_counts [8];
 
   // From one clk_cfg edge a round writes LOOP_GAIN, or STEP_COST in odd
   // rounds, and reads SYMBOLS, or BURSTS, while a held burst offers its
   // frequency beat so that the registers are latched for it one clk_core cycle
-  // after the write. The reset pins fall in one cycle of these transfers. The
-  // case data gives the registers that the held burst and the burst after it
-  // must take, and the AXI4-Lite side is judged here by the same rules.
+  // after the write. The reset pins fall in one cycle around these transfers.
+  // The case data gives the registers that the held burst and the burst after
+  // it must take, and the AXI4-Lite side is judged here by the same rules.
   task automatic crossing_round(input bit cfg, input bit core, input int step, input bit cost);
     logic [71:0] line;
+    logic [71:0] prior_line;
     logic [7:0]  address;
     logic [7:0]  counter;
     logic [31:0] value;
+    logic [31:0] prior;
     logic [31:0] reset_value;
     logic [31:0] count_before;
     logic [31:0] count_due;
@@ -1556,8 +1727,17 @@ module natoma_bdm_tb;
     longint      start_core;
     longint      start_cfg;
     longint      fall_edge;
+    longint      cfg_last;
+    longint      core_last;
     real         fall_ns;
-    bit          accepted;
+    bit          accepted_due;
+    bit          read_due;
+    bit          response_due;
+    bit          beat_due;
+    bit          lost_due;
+    int          accepted;
+    bit          accepted_late;
+    string       accept_cycles;
     bit          write_answered;
     bit          read_answered;
     bit          held_lost;
@@ -1574,9 +1754,11 @@ module natoma_bdm_tb;
     end
     wait_input_quiet();
     line         = stimulus[driver_index];
+    prior_line   = stimulus[driver_index + 1];
     address      = cost ? ADDR_STEP_COST : ADDR_LOOP_GAIN;
     counter      = cost ? ADDR_BURSTS : ADDR_SYMBOLS;
     value        = cost ? {22'h0, line[61:52]} : {29'h0, line[66:64]};
+    prior        = cost ? {22'h0, prior_line[61:52]} : {29'h0, prior_line[66:64]};
     reset_value  = cost ? settings[SETTING_COST_RESET] : settings[SETTING_GAIN_RESET];
     count_before = cost ? model_bursts : model_symbols;
     first        = opened_bursts;
@@ -1585,29 +1767,55 @@ module natoma_bdm_tb;
       pins = cfg ? "rst_cfg_n and rst_core_n" : "rst_core_n";
     where = $sformatf("%s falling in cycle %0d of the %s write", pins, step, cost ? "STEP_COST" : "LOOP_GAIN");
 
-    // write and read from one clk_cfg edge
+    // Neither the value before the round nor the one that it writes is the
+    // reset value, so the case data shows which one the held burst latched.
+    write_expect(address, prior, 4'hF, RESP_OKAY, {where, ", value before the round"});
+
+    // The round starts a few clk_cfg cycles on, so that a pin can fall before it.
     axil_lock.get(1);
     align_cfg();
-    start_core = core_cycle;
-    start_cfg  = cfg_cycle;
+    start_core = core_cycle + CROSSING_LEAD_EDGES;
+    start_cfg  = cfg_cycle + CROSSING_LEAD_EDGES / 2;
     input_first_cycle = -1;
-    fall_ns   = $realtime - drive_delay_ns + (real'(step) + 0.3 + 0.2 * real'((2 * step + int'(cost)) % 3)) * period_ns;
+    fall_ns   = $realtime - drive_delay_ns +
+                (real'(CROSSING_LEAD_EDGES + step) + 0.3 + 0.2 * real'((2 * step + int'(cost) + 12) % 3)) * period_ns;
     fall_edge = start_core + step + 1;
-    s_axil_awaddr  = address;
-    s_axil_awvalid = 1'b1;
-    s_axil_wdata   = value;
-    s_axil_wstrb   = 4'hF;
-    s_axil_wvalid  = 1'b1;
-    s_axil_bready  = 1'b1;
-    s_axil_araddr  = counter;
-    s_axil_arvalid = 1'b1;
-    s_axil_rready  = 1'b1;
+
+    // Each domain takes transfers at the first two of its edges that sample
+    // the pin low, and its synchronous resets act at the third.
+    cfg_last     = fall_edge + ((fall_edge - start_core) & 1) + 2;
+    core_last    = fall_edge + 1;
+    accepted_due = !cfg || start_core + CROSSING_ACCEPT_EDGE <= cfg_last;
+    read_due     = !cfg || start_core + CROSSING_WRITE_EDGE <= cfg_last;
+    response_due = !cfg || start_core + CROSSING_RESPONSE_EDGE <= cfg_last;
+    beat_due     = !core || start_core + CROSSING_BEAT_EDGE <= core_last;
+    lost_due     = core && start_core + CROSSING_BEAT_EDGE <= core_last;
+    count_due    = (core && start_core + CROSSING_ACCEPT_EDGE > core_last + 1) ? 32'h0 : count_before;
+
     fork
       begin
         #(fall_ns - $realtime);
         pulse_resets(core ? CORE_RESET_NS : 0.0, 0.0, cfg ? CFG_RESET_NS : 0.0);
       end
       begin
+        repeat (CROSSING_LEAD_EDGES / 2)
+          align_cfg();
+        if (core_cycle != start_core)
+          fail("scenario: crossing round started off its clk_cfg edge");
+
+        // write and read from one clk_cfg edge
+        s_axil_awaddr  = address;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata   = value;
+        s_axil_wstrb   = 4'hF;
+        s_axil_wvalid  = 1'b1;
+        s_axil_bready  = 1'b1;
+        s_axil_araddr  = counter;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready  = 1'b1;
+
+        // The master keeps its offers through the reset, so that a port that
+        // takes one too late is seen to take it.
         for (int cycle = 1; cycle <= CROSSING_CYCLES; cycle++) begin
           align_core();
 
@@ -1615,14 +1823,6 @@ module natoma_bdm_tb;
           if (cycle == CROSSING_BEAT_EDGE - 2)
             driver_release = 1'b1;
 
-          // The master is reset with the port, so it abandons what it offers.
-          if (!rst_cfg_n) begin
-            s_axil_awvalid = 1'b0;
-            s_axil_wvalid  = 1'b0;
-            s_axil_arvalid = 1'b0;
-            s_axil_bready  = 1'b0;
-            s_axil_rready  = 1'b0;
-          end
           if (aw_cycle > start_cfg)
             s_axil_awvalid = 1'b0;
           if (w_cycle > start_cfg)
@@ -1634,10 +1834,17 @@ module natoma_bdm_tb;
           if (r_cycle > start_cfg)
             s_axil_rready = 1'b0;
         end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready  = 1'b0;
+        s_axil_rready  = 1'b0;
       end
     join
     axil_lock.put(1);
-    accepted       = aw_cycle == start_cfg + 1 && w_cycle == start_cfg + 1 && ar_cycle == start_cfg + 1;
+    accepted       = int'(aw_cycle == start_cfg + 1) + int'(w_cycle == start_cfg + 1) + int'(ar_cycle == start_cfg + 1);
+    accepted_late  = aw_cycle > start_cfg + 1 || w_cycle > start_cfg + 1 || ar_cycle > start_cfg + 1;
+    accept_cycles  = $sformatf("cycles %0d, %0d, %0d from %0d", aw_cycle, w_cycle, ar_cycle, start_cfg);
     write_answered = b_cycle > start_cfg;
     read_answered  = r_cycle > start_cfg;
     b_taken_cycle  = b_cycle;
@@ -1653,31 +1860,30 @@ module natoma_bdm_tb;
                      cfg ? reset_value : value));
 
     // AXI4-Lite side
-    if (accepted != (!cfg || fall_edge > start_core + CROSSING_ACCEPT_EDGE))
-      fail($sformatf("%s: write and read accepted %0d at the clk_cfg edge after the offer (cycles %0d, %0d, %0d from %0d)",
-                     where, accepted, aw_cycle, w_cycle, ar_cycle, start_cfg));
-    if (write_answered != (!cfg || fall_edge > start_core + CROSSING_RESPONSE_EDGE))
-      fail($sformatf("%s: write response taken %0d, expected %0d", where, write_answered, !write_answered));
+    if (accepted != (accepted_due ? 3 : 0) || accepted_late)
+      fail($sformatf("%s: %0d of the write address, write data and read address accepted at the clk_cfg edge after the offer, expected %0d (%s)",
+                     where, accepted, accepted_due ? 3 : 0, accept_cycles));
+    if (write_answered != response_due)
+      fail($sformatf("%s: write response taken %0d, expected %0d", where, write_answered, response_due));
     else if (write_answered && (b_taken_cycle != start_cfg + 3 || b_taken_resp != RESP_OKAY))
       fail($sformatf("%s: write response resp %0d in clk_cfg cycle %0d, expected OKAY in %0d", where, b_taken_resp,
                      b_taken_cycle, start_cfg + 3));
-    count_due = (core && fall_edge < start_core + CROSSING_ACCEPT_EDGE) ? 32'h0 : count_before;
-    if (read_answered != (!cfg || fall_edge > start_core + CROSSING_WRITE_EDGE))
-      fail($sformatf("%s: read response taken %0d, expected %0d", where, read_answered, !read_answered));
+    if (read_answered != read_due)
+      fail($sformatf("%s: read response taken %0d, expected %0d", where, read_answered, read_due));
     else if (read_answered && (r_taken_cycle != start_cfg + 2 || r_taken_resp != RESP_OKAY || r_taken_data != count_due))
       fail($sformatf("%s: counter read gave %0d resp %0d in clk_cfg cycle %0d, expected %0d resp OKAY in %0d", where,
                      r_taken_data, r_taken_resp, r_taken_cycle, count_due, start_cfg + 2));
 
-    // frequency beat on time unless the core reset came first
-    if (!(core && fall_edge <= start_core + CROSSING_BEAT_EDGE) && input_first_cycle != start_core + CROSSING_BEAT_EDGE)
+    // frequency beat on time unless the core logic is in reset by then
+    if (beat_due && input_first_cycle != start_core + CROSSING_BEAT_EDGE)
       fail($sformatf("scenario: %s: frequency beat accepted in clk_core cycle %0d, expected %0d", where,
                      input_first_cycle - start_core, CROSSING_BEAT_EDGE));
 
-    // burst after the reset, with the held one before it unless rst_core_n fell after its frequency beat
+    // burst after the reset, with the held one before it unless rst_core_n lost its frequency beat
     wait_burst_out(first + 1, 40000);
     check_counters(where);
     held_lost = burst_end_cycle[first] < 0;
-    if (held_lost != (core && fall_edge > start_core + CROSSING_BEAT_EDGE))
+    if (held_lost != lost_due)
       fail($sformatf("%s: held burst %0d %s", where, first, held_lost ? string'("lost") : string'("came out")));
     if (verbose)
       $display("%0.1f ns: %s: write answered %0d, read answered %0d with %0d, held burst lost %0d", $realtime, where,
@@ -1690,6 +1896,7 @@ module natoma_bdm_tb;
     crossing_counts[4] += !read_answered;
     crossing_counts[5] += !held_lost;
     crossing_counts[6] += held_lost;
+    crossing_counts[7] += accepted == 0;
   endtask
 
   task automatic sweep_crossing(input bit cfg, input bit core);
@@ -1697,19 +1904,19 @@ module natoma_bdm_tb;
     wait (driver_parked || driver_done);
     settle_output(200000.0);
     extra_idle_percent = 0;
-    for (int step = 0; step < CROSSING_STEPS; step++) begin
+    for (int step = CROSSING_FIRST_STEP; step <= CROSSING_LAST_STEP; step++) begin
       crossing_round(cfg, core, step, 1'b0);
       crossing_round(cfg, core, step, 1'b1);
     end
 
     // every outcome of the rules reached
     if (crossing_counts[0] == 0 || crossing_counts[2] == 0 || crossing_counts[5] == 0 ||
-        (cfg && (crossing_counts[1] == 0 || crossing_counts[4] == 0)) ||
+        (cfg && (crossing_counts[1] == 0 || crossing_counts[4] == 0 || crossing_counts[7] == 0)) ||
         (core && crossing_counts[6] == 0) || (core && !cfg && crossing_counts[3] == 0))
       fail("scenario: the crossing sweep missed an outcome");
-    $display("crossing sweep: writes %0d answered, %0d lost; reads %0d before the counters cleared, %0d after, %0d lost; held bursts %0d whole, %0d lost",
-             crossing_counts[0], crossing_counts[1], crossing_counts[2], crossing_counts[3], crossing_counts[4],
-             crossing_counts[5], crossing_counts[6]);
+    $display("crossing sweep: %0d rounds with nothing accepted; writes %0d answered, %0d lost; reads %0d before the counters cleared, %0d after, %0d lost; held bursts %0d whole, %0d lost",
+             crossing_counts[7], crossing_counts[0], crossing_counts[1], crossing_counts[2], crossing_counts[3],
+             crossing_counts[4], crossing_counts[5], crossing_counts[6]);
   endtask
 
   // ==========================================================================
@@ -1947,8 +2154,8 @@ module natoma_bdm_tb;
     initial_reset();
     start_stimulus();
 
-    // cut with the decoder inside a burst and a beat presented, and the
-    // channelizer holding a symbol
+    // Cut with the decoder inside a burst and a beat presented, and a symbol
+    // offered just before the fall, which the port takes and the reset loses.
     wait (driver_parked);
     wait_output_beats(8, 20000);
     ready_hold = 1'b1;
@@ -1967,15 +2174,22 @@ module natoma_bdm_tb;
     wait (driver_parked);
     check_counters("after the first core reset");
 
-    // cut between output bursts with a frequency beat held
+    // Cut between output bursts, with a frequency beat offered once the core
+    // logic is in reset, so that it waits at the port and opens its burst
+    // after the release.
     wait_burst_out(core_lost_limit + 1, 40000);
     repeat (8)
       align_fec();
     if (out_open || m_axis_tvalid)
       fail("scenario: decoder stream busy when the second core reset starts");
-    release_marker();
-    #0.1;
-    pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+    fork
+      pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+      begin
+        repeat (2)
+          align_core();
+        release_marker();
+      end
+    join
 
     wait (driver_parked);
     settle_output(200000.0);
@@ -2042,10 +2256,18 @@ module natoma_bdm_tb;
         repeat (5 * round)
           align_fec();
       end
+
+      // Every fourth round holds a presented beat, which the port must keep
+      // through the first two clk_fec edges after the fall.
+      if (round % 4 == 2)
+        ready_hold = 1'b1;
       repeat (round % 4)
         @(posedge clk_fec);
       #(0.7 + 1.9 * (round % 5));
+      if (ready_hold && !m_axis_tvalid)
+        fail("scenario: no beat presented when the decoder-side reset starts");
       pulse_resets(0.0, (round % 3 == 0) ? FEC_RESET_NS + 45.0 : FEC_RESET_NS, 0.0);
+      ready_hold = 1'b0;
       wait_whole_burst(40000);
     end
     wait (driver_parked);

@@ -29,7 +29,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 #                     bit 3 gives the cycles that the port holds the beat
 #                     back, in the cost field
 #   [67:64] gain      LOOP_GAIN for flag bit 0, or the value that a
-#                     crossing round writes
+#                     crossing round writes, or on the first symbol of its
+#                     held burst the value that it sets before it starts
 #   [63:52] cost      STEP_COST, likewise, or the cycles for flag bit 3
 #   [51:44] idle      clk_core cycles with tvalid low before the beat
 #   [40]    tlast
@@ -69,13 +70,16 @@ AMPLITUDE = 1000
 SWEEP_CORE_ROUNDS = (14 + 4) * 3
 SWEEP_FEC_ROUNDS = (14 + 24) * 3
 
-# Register crossing rounds, in clk_core cycles from the clk_cfg edge that
-# starts a round: the write address, write data and read address are accepted
-# at edge 2, the write is performed and the read answered at edge 4, the write
-# response is taken at edge 6, the frequency beat is accepted at edge 3 and
-# the registers are latched for its burst at edge 5. The reset pin falls
-# inside cycle `step` of CROSSING_STEPS, once for each of the two registers.
-CROSSING_STEPS = 8
+# Register crossing rounds, in clk_core edges from the clk_cfg edge that
+# starts a round, clk_cfg edges being the even ones: the write address, write
+# data and read address are accepted at edge 2, the write is performed and the
+# read answered at edge 4, the write response is taken at edge 6, the
+# frequency beat is accepted at edge 3 and the registers are latched for its
+# burst at edge 5. The reset pin falls inside cycle `step`, from
+# CROSSING_FIRST_STEP (before the start) to CROSSING_LAST_STEP, once for each
+# of the two registers.
+CROSSING_FIRST_STEP = -4
+CROSSING_LAST_STEP = 7
 CROSSING_WRITE_EDGE = 4
 CROSSING_BEAT_EDGE = 3
 CROSSING_LATCH_EDGE = 5
@@ -482,16 +486,20 @@ def crossing_registers(resets, step, written):
     reset = (GAIN_RESET, COST_RESET)
     after = reset if cfg else written
 
-    # LOOP_GAIN and STEP_COST reset at the first clk_cfg edge after the fall
-    reset_edge = 2 * (step // 2) + 2
+    # A domain takes transfers at the first two of its edges after the fall,
+    # and its synchronous resets act at the third. Edge step + 1 is the first
+    # clk_core edge after the fall.
+    core_last = step + 2
+    cfg_first = 2 * ((step + 2) // 2)
+    reset_edge = cfg_first + 4
 
-    if core and step >= CROSSING_BEAT_EDGE:
+    if core and CROSSING_BEAT_EDGE <= core_last:
         return None, after
     if core:
         return after, after
     if reset_edge < CROSSING_LATCH_EDGE:
         return reset, after
-    assert step >= CROSSING_WRITE_EDGE
+    assert CROSSING_WRITE_EDGE <= cfg_first + 2
     return written, after
 
 
@@ -513,25 +521,32 @@ def distinct_burst(case, tag, registers, others, hold_at=None):
 
 def crossing(case, resets):
     """Crossing rounds: a held burst whose frequency beat meets a register write and a counter read, then a burst
-    taken after the reset. Even rounds write LOOP_GAIN and read SYMBOLS, odd rounds write STEP_COST and read BURSTS."""
+    taken after the reset. Even rounds write LOOP_GAIN and read SYMBOLS, odd rounds write STEP_COST and read BURSTS.
+    Each round first sets the register to a value that is neither the reset value nor the one that the round
+    writes, given in the gain and cost fields of the held burst's first symbol."""
     reset = (GAIN_RESET, COST_RESET)
-    for step in range(CROSSING_STEPS):
+    for step in range(CROSSING_FIRST_STEP, CROSSING_LAST_STEP + 1):
         for register in (0, 1):
             old = case.registers
-            round_index = 2 * step + register
+            round_index = 2 * (step - CROSSING_FIRST_STEP) + register
+            values = CROSSING_GAINS if register == 0 else CROSSING_COSTS
+            before = values[round_index % len(values)]
+            value = values[(round_index + 1) % len(values)]
             if register == 0:
-                gains = [gain for gain in CROSSING_GAINS if gain != old[0]]
-                written = (gains[round_index % len(gains)], old[1])
+                prior = (before, old[1])
+                written = (value, old[1])
             else:
-                costs = [cost for cost in CROSSING_COSTS if cost != old[1]]
-                written = (old[0], costs[round_index % len(costs)])
+                prior = (old[0], before)
+                written = (old[0], value)
             held, after = crossing_registers(resets, step, written)
-            others = [old, written, reset]
+            others = [prior, written, reset]
 
             # A held burst that rst_core_n loses is never compared, so it takes the registers of the next one.
             tag = 0xF0 + round_index % 16
+            mark = len(case.beats)
             first = distinct_burst(case, tag, held if held is not None else after, others, hold_at=0)
             first.gain, first.cost = written
+            case.beats[mark + 1].gain, case.beats[mark + 1].cost = prior
             distinct_burst(case, tag ^ 0x08, after, others)
 
 
