@@ -210,7 +210,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) ci-flow check-floorplan check-floorplan-selftest
 	$(MAKE) early
-	$(MAKE) ci-eco1
+	$(MAKE) check-stalls-wrap selftest-stalls-wrap check-reset-domains selftest-reset-domains
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run that is kept.
 SIGNOFF_FLAGS ?=
@@ -218,19 +218,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# The base and then the first functional ECO on the base's final database,
-# each signed off. The own checks and view checks run whatever the verdict,
-# and the target fails if a verdict or any of them did.
-ECO1_BUILD   := build/$(DESIGN)_eco1
-ECO1_SIGNOFF := signoff/$(DESIGN)_eco1.toml
+# The own checks and view checks run whatever the verdict, and the target
+# fails if the verdict or any of them did.
+.PHONY: signoff-base
 
-.PHONY: signoff-base signoff-eco1
-
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
+signoff: signoff-base
 
 signoff-base: finish
 	@status=0; \
@@ -241,19 +233,7 @@ signoff-base: finish
 	$(MAKE) --no-print-directory clock-slew || status=1; \
 	exit $$status
 
-# The ECO's database, GDS and cell report come first (make eco1; route-12
-# found sign-off without the GDS, which only the final database was asked
-# for). The ECO's own checks and views are built from its database by the base's
-# rules, with the base's stages switched off. The idle-power check simulates
-# the patched copy's bench, which expects the ECO's ID and STALLS.
-signoff-eco1: eco1 eco1-source
-	@status=0; \
-	signoff run $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k CHECKS_ONLY=1 BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)_eco1 \
-	    IDLE_BENCH=$(ECO1_DIR)/tb/natoma_bdm_tb.sv own-checks clock-slew check-views || status=1; \
-	exit $$status
-
-# Sign-off's slack check on the ECO's routed database from before its antenna
+# Sign-off's slack check on the routed database from before its antenna
 # rounds, which reroute the nets they touch, so that setup is seen not to
 # rest on such a reroute. The check reads the database under the name that
 # the configuration gives, in a project tree of links of its own.
@@ -278,5 +258,3 @@ runs/$(DESIGN)_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 
 -include scripts/checks.mk
 -include flow/views.mk
--include eco/eco1.mk
--include flow/eco1.mk

@@ -168,3 +168,86 @@ clock-slew: $(BUILD)/final.odb | $(CHECKS)
 	        scripts/clock_slew.tcl > /dev/null 2>&1; \
 	    grep '^clock_slew:' $(CHECKS)/clock_slew_$$corner.log || { echo "clock_slew: $$corner did not run"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# STALLS wrap
+# ----------------------------------------------------------------------------
+# The sign-off bench may not reach inside the design, and 2^32 stall cycles
+# are out of reach, so a second bench deposits counts just below a carry of
+# u_counters.count_stalls and runs under Icarus with the kit's cell models.
+WRAP_WORK   := $(CHECKS)/stalls_wrap
+KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS   = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(1) work folder, $(2) the counters module to simulate in place of rtl/bdm_counters.v
+define stalls_wrap_run
+	@mkdir -p $(1)
+	@test -n "$(PDK_ROOT)" || { echo "CHECK stalls_wrap FAIL PDK_ROOT is not set"; exit 1; }
+	@rtl=$$(echo "$(RTL_FILES)" | sed 's|rtl/bdm_counters.v|$(2)|'); \
+	iverilog -g2012 -DFUNCTIONAL -s natoma_bdm_wrap_tb -o $(1)/wrap.vvp \
+	    tb/natoma_bdm_wrap_tb.sv $$rtl $(KIT_MODELS) > $(1)/build.log 2>&1 || \
+	    { echo "CHECK stalls_wrap FAIL iverilog failed, see $(1)/build.log"; exit 1; }
+	@timeout 300 vvp -n $(1)/wrap.vvp > $(1)/run.log 2>&1; \
+	grep -E '^(round|BENCH)' $(1)/run.log; \
+	if grep -q '^BENCH FAIL' $(1)/run.log || ! grep -qx 'BENCH PASS' $(1)/run.log; then \
+	    echo "CHECK stalls_wrap FAIL see $(1)/run.log"; exit 1; fi; \
+	echo "CHECK stalls_wrap PASS"
+endef
+
+.PHONY: check-stalls-wrap selftest-stalls-wrap stalls-wrap-fault
+
+check-stalls-wrap:
+	$(call stalls_wrap_run,$(WRAP_WORK)/check,rtl/bdm_counters.v)
+
+# A counter that stops at all ones must be refused at its first round.
+selftest-stalls-wrap:
+	@mkdir -p $(WRAP_WORK)/fault
+	sed 's/count_stalls <= count_stalls + 32.d1;/count_stalls <= count_stalls + {31'"'"'d0, ~\&count_stalls};/' \
+	    rtl/bdm_counters.v > $(WRAP_WORK)/fault/bdm_counters.v
+	@! cmp -s rtl/bdm_counters.v $(WRAP_WORK)/fault/bdm_counters.v || \
+	    { echo "SELFTEST stalls_wrap FAIL: the fault was not applied"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stalls-wrap-fault > $(WRAP_WORK)/fault/wrap.log 2>&1; then \
+	    echo "SELFTEST stalls_wrap FAIL: the check passed a saturating counter"; exit 1; \
+	elif grep -q 'round 0: STALLS read ffffffff, expected 00000003' $(WRAP_WORK)/fault/wrap.log; then \
+	    echo "SELFTEST stalls_wrap PASS: the saturating counter was refused"; \
+	else \
+	    echo "SELFTEST stalls_wrap FAIL: no wrap finding in $(WRAP_WORK)/fault/wrap.log"; exit 1; \
+	fi
+
+stalls-wrap-fault:
+	$(call stalls_wrap_run,$(WRAP_WORK)/fault/run,$(WRAP_WORK)/fault/bdm_counters.v)
+
+# ----------------------------------------------------------------------------
+# Reset domains
+# ----------------------------------------------------------------------------
+# Sign-off does not judge reset-domain crossings. On the flat RTL in
+# functional mode, a reset pin may reach only the first stage of a reset
+# synchronizer, and a register cleared asynchronously only registers cleared
+# by the same net.
+RESET_WORK := $(CHECKS)/reset_domains
+
+.PHONY: check-reset-domains selftest-reset-domains
+
+check-reset-domains:
+	CHECK_WORK=$(RESET_WORK) $(PYTHON_EXE) scripts/check_reset_domains.py
+
+# Synchronizers that clear asynchronously on the pin must be refused, with
+# the decoder port, the loop gain and the counters among the findings.
+RESET_FAULT_NAMES := u_axis_out.m_axis_tdata u_regs.loop_gain u_counters.count_bursts
+
+selftest-reset-domains:
+	@mkdir -p $(FAULTS)
+	@if CHECK_WORK=$(FAULTS)/reset_domains bash tests/faults/reset_domains_async_clear.sh > $(FAULTS)/reset_domains.log 2>&1; then \
+	    echo "SELFTEST reset_domains FAIL: the check passed asynchronously cleared synchronizers"; exit 1; \
+	fi; \
+	grep -Eq '^CHECK reset_domains FAIL .* [1-9][0-9]* findings$$' $(FAULTS)/reset_domains.log || \
+	    { echo "SELFTEST reset_domains FAIL: no findings in $(FAULTS)/reset_domains.log"; tail -3 $(FAULTS)/reset_domains.log; exit 1; }; \
+	for name in $(RESET_FAULT_NAMES); do \
+	    grep -qF "RDC $$name " $(FAULTS)/reset_domains.log || \
+	        { echo "SELFTEST reset_domains FAIL: no finding on $$name in $(FAULTS)/reset_domains.log"; exit 1; }; \
+	done; \
+	echo "SELFTEST reset_domains PASS: $$(grep -E '^CHECK' $(FAULTS)/reset_domains.log | tail -1)"
