@@ -64,8 +64,9 @@ R2-1   high      At Es/N0 = 3 dB a free step let the path slip a quarter     Ste
                  turn about once in five 16-symbol windows                   that continues a wrapped fine phase, STEP_COST register     ``residual`` and ``workload`` at low SNR
 R2-2   high      After a core reset in mid-burst, a held symbol was taken    Frequency beat marked by tdata[31], unmarked beats          bench ``reset_core``
                  as the next burst's frequency                               discarded while waiting
-R2-3   medium    rst_cfg_n changed the loop gain asynchronously inside the   Registers on timed paths between clk_cfg and clk_core       bench ``reset_cfg``, ``counters``
-                 setup window of the core flops                              take a synchronous reset from their own synchronizer
+R2-3   medium    rst_cfg_n changed the loop gain asynchronously inside the   Registers on timed paths between clk_cfg and clk_core       bench ``reset_cfg``, ``counters``;
+                 setup window of the core flops                              take a synchronous reset from their own synchronizer,       ``make check-reset-domains`` (RS-2)
+                                                                             whose output changes only at an edge (RS-2)
 R2-4   medium    Burst order to the decoder was undefined for a long burst   Bursts leave in arrival order                               bench ``order``
                  followed by a short one
 =====  ========  ==========================================================  ==========================================================  ==============================================
@@ -116,10 +117,10 @@ R3-9   low       The requirements bound the loop at five cycles through the  Sec
                  did not say that five is the four-unit case                 cycles with two                                             survivors)
 =====  ========  ==========================================================  ==========================================================  ==============================================
 
-3. First functional ECO
+4. First functional ECO
 =======================
 
-The STALLS counter and the new ID value (interface description, register map) are made as an ECO on the signed-off
+The STALLS counter and the new ID value (interface description, register map) were first made as an ECO on the signed-off
 database. The change was reviewed the same way, with the requirements, the plan of the change and the released documents,
 RTL, constraints and flow. Three faults held.
 
@@ -139,13 +140,43 @@ E1-3   medium    A new leaf buffer on the tap net reaches its flops near     New
                  rises to about 1.5 ns                                       into the band; the frozen check names them as exceptions
 =====  ========  ==========================================================  ==========================================================  ==============================================
 
-Run eco1-1, the ECO on the rebuilt base's database (runs/eco1-1.rst), gave the covers above: sign-off's slack passed in
-func and scan_shift at every corner, and the scan shift simulation passed through all eight chains with chain 7 at 762
-flops (E1-1); the electrical, placement and routing checks passed (E1-2); the trunk report passed in func and scan_shift at
-both corners, with the new flops clocked at 2.372 to 2.444 ns on the flow's extraction (E1-3). That run is a development
-run in the clone that built its start, not the clean-clone run of the release.
+Runs eco1-1 and route-14 met these covers on the ECO's database (runs/eco1-1.rst, runs/route-14.rst). The counter is now
+part of the RTL and the flow builds it with the rest of the block, so the ECO's own scan splice, leaf buffers and repair no
+longer run. Its script and patches stay in ``eco/`` and ``flow/eco1*`` and run at commit d064b20.
 
-Run route-14, the release run (runs/route-14.rst), gave the same covers on the ECO's database that one ``make signoff``
-built from a clean clone: sign-off's slack passed in both modes at every corner and the scan shift simulation passed with
-chain 7 at 762 flops (E1-1); the electrical, placement and routing checks passed (E1-2); the trunk report passed in func
-and scan_shift at both corners, the new flops at 2.378 to 2.442 ns on the flow's extraction (E1-3).
+5. Review of the reset change
+=============================
+
+RS-1 and RS-2 are faults of release 1.4, found by working reset cases through its RTL edge by edge. A zero-delay simulation
+cannot show them, and static timing did not bound the paths, since each reset pin was bounded only to its synchronizer. The
+change that mends them (interface description, section 6) was then reviewed apart from its design work, against the
+requirements, the changed documents and the RTL, and RS-3 to RS-6 held.
+
+=====  ========  ==========================================================  ==========================================================  ==============================================
+Item   Severity  Failing case                                                Fix                                                         Cover
+=====  ========  ==========================================================  ==========================================================  ==============================================
+RS-1   high      rst_core_n falls a few hundred ps before clk_fec edge j     Each synchronizer samples its pin with two plain flops,     ``make check-reset-domains`` in CI, which
+                 while the decoder takes a beat a cycle: the FIFO's read     so every reset net asserts and releases just after an       refuses the old synchronizer with findings on
+                 side clears at once, and the port registers, which only     edge of its clock                                           the port registers; bench ``reset_core``,
+                 rst_fec_n clears, load tvalid with tdata, tuser and tlast                                                               ``reset_all`` and the reset sweeps
+                 each from the popped word or from word 0
+RS-2   high      rst_cfg_n falls 50 ps before clk_cfg edge c, LOOP_GAIN at   As RS-1; the synchronous resets take effect at the third    ``make check-reset-domains`` (findings on
+                 3: each bit takes its old or its reset value, and a burst   edge after the fall                                         u_regs.loop_gain, step_cost and every counter
+                 latches any gain from 0 to 7. The counters do the same                                                                  with the old synchronizer); bench ``reset_cfg``
+                 with rst_core_n                                                                                                         crossing rounds, ``counters``
+RS-3   medium    With RS-1's fix, the read side still cleared through its    The read side clears synchronously on clk_fec, and full is  sign-off slack of run route-17 in both modes,
+                 flops' clear arcs, which static timing does not time, and   held low by the write side's reset net. The write side      which times these paths as D paths; bench
+                 the port registers sampled it at the next edge (6.34 ns     keeps its asynchronous clear, since its gated clock stops   ``reset_core``, ``reset_fec``, ``reset_all``,
+                 against 9.80 ns in a synthesized slice at the slow corner,  during a core reset (a synchronous clear there left the     ``counters``, which failed on the synchronous
+                 untimed); the traceback sampled full the same way after     write pointer set, and old words came out after the         write side
+                 rst_fec_n                                                   release)
+RS-4   low       A ready or valid output that its register takes high at a2  None; interface section 6 states the pulse, the write       bench ``reset_cfg``, which checks the ports at
+                 pulses just after a2 for the reset tree's delay, and a      that holds until a3 and the transfer to offer again         every clk_cfg edge
+                 write accepted at a1 is performed at a2 with no response
+RS-5   low       A 2 ns pulse on rst_core_n across a clk_core edge but no    None; the minimum lengths stand, and interface section 6    none: outside the specified input
+                 clk_fec edge clears the write side only, and 13 stale       and the integration notes state that a shorter pulse can
+                 beats follow                                                corrupt the decoder stream
+RS-6   low       The pins fall in scan mode and scan_mode falls: every       None; the integration notes state that each reset takes     none: outside the specified sequence
+                 reset net follows the synchronizers, releases mid-cycle     effect two edges after the change and that no port may be
+                 and asserts again two edges later                           used before the release
+=====  ========  ==========================================================  ==========================================================  ==============================================

@@ -111,9 +111,10 @@ scan_shift at the slow corner, because it reaches the trees through the scan clo
 4. Resets
 =========
 
-Each reset is active low, may be asserted and released asynchronously, and is released inside the block through a
-synchronizer in every domain that it reaches. The clocks must run while a reset is held, because the minimum length counts
-clock edges. The minimum lengths are listed below.
+Each reset is active low and may be asserted and released asynchronously. Inside the block it is sampled by a two-stage
+synchronizer in every domain that it reaches, so that both its assertion and its release take effect two edges of each clock
+after the pin changes. The clocks must run while a reset is held, because the reset takes effect only at clock edges and the
+minimum length counts them. The minimum lengths are listed below.
 
 ==========  =======  ======================  ========================================================================
 Reset       Edge     Minimum                 Clears
@@ -125,10 +126,13 @@ rst_cfg_n   north    120 ns (8 clk_cfg)      register file, back to its reset va
 
 Each minimum is eight cycles of the slowest clock that the reset reaches. All three held low together for 120 ns is a full
 reset. Each reset may also be used alone, and its effect at the ports is given in the Natoma-BDM Interface, section 6. The
-release reaches each domain two edges after the pin rises, and a transfer can be offered in the next cycle.
+release reaches each domain two edges after the pin rises, and a transfer can be offered in the next cycle. A transfer that
+a port completes in the two cycles after the pin falls is taken by logic that then resets (Natoma-BDM Interface, section 6).
 
 The change between func and scan_shift is static. Every reset is asserted for its minimum length after it, because the flops
-hold shifted data.
+hold shifted data. When scan_mode falls, the reset nets leave the pins and follow the synchronizers, so each reset takes effect
+at the second edge of each clock after the change, as after a fall of its pin, and no port may be used before the release.
+A reset pulse shorter than its minimum can reach one domain and not the other, so the pins must be free of glitches.
 
 5. Port budgets
 ===============
@@ -154,7 +158,7 @@ Scan port             scan_out[7]                                   clk_fec     
 
 The channelizer registers only at its far end, so its 4.9 ns holds the wire across the die. Every output of the block is
 driven from a register. scan_mode and scan_en are held low in func and are not timed. Each reset pin is bounded to 3.0 ns
-from the pin to the first stages of its synchronizers, and its release has no hold check.
+from the pin to the first stages of its synchronizers, which it reaches only at their data inputs, and has no hold check.
 
 The budgets assume that every input is driven as by an sg13g2_buf_4 and every output is loaded with 10 fF. A weaker driver
 or a heavier load must be timed again at the top.

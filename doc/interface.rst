@@ -78,10 +78,12 @@ Symbol beat                                     derotated and stored, SYMBOLS co
                                                 discarded up to and including the next tlast
 ==============================================  ====================================================================
 
-The port accepts one beat per cycle within a burst. s_axis_tready is registered and falls only between bursts: after a tlast it
-stays low until the burst has been written to its buffer and a buffer is free, so the next frequency beat waits at the port.
-With a buffer free, a frequency beat offered in the cycle after the tlast is held back for eight cycles, and one offered g
-cycles later (g from 0 to 8) for 8 - g cycles. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
+The port accepts one beat per cycle within a burst. s_axis_tready is registered and falls only between bursts. The hold counts
+from the beat that closes a stored burst, which is its tlast or, for a cut burst, its 512th symbol. The port then stays low
+until the burst has been written to its buffer and a buffer is free, so the next frequency beat waits at the port. With a
+buffer free, a frequency beat offered in the cycle after the closing beat is held back for eight cycles, and one offered g
+cycles later (g from 0 to 8) for 8 - g cycles. The beats discarded after a cut are taken at one per cycle, and a tlast that
+closes no stored burst (an empty burst or a stray beat) holds nothing back. Because the frequency beat is marked, the rest of a burst that a core reset has cut is
 discarded as stray beats instead of being taken for a new burst, and a reset between bursts loses nothing.
 
 3. Decoder stream
@@ -97,7 +99,8 @@ clk_fec edge after that write. Later bursts depend on the frame phase that the p
 gives their times.
 
 tuser[8] marks a closing beat, which carries tlast, tdata = 0 and the tag of the burst it closes. It is sent only when a core reset
-cuts a burst of which the decoder has accepted at least one beat but not the last.
+cuts a burst of which the decoder has accepted at least one beat but not the last. A beat presented on the port when the
+FIFO's read side clears (section 6) counts as accepted, because it is held until the decoder takes it.
 
 4. Registers
 ============
@@ -105,26 +108,24 @@ cuts a burst of which the decoder has accepted at least one beat but not the las
 4.1 Register map
 ----------------
 
-The block exists in two revisions, which ID tells apart: release 1.3, and ECO revision 1, which adds STALLS and is shipped as
-release 1.4. The register map is listed below, with the revisions that hold each row. Addresses are byte offsets and every
-register is 32 bits. Unused bits read as zero.
+The register map is listed below. Addresses are byte offsets and every register is 32 bits. Address bits [1:0] are ignored.
+Unused bits read as zero.
 
-======  ===========  ======  ==========  ===========  ========================================================================
-Offset  Name         Access  Reset       Revision     Function
-======  ===========  ======  ==========  ===========  ========================================================================
-0x00    ID           RO      0x4E420100  1.3          block identifier
-0x00    ID           RO      0x4E420101  ECO 1        block identifier, bit 0 set for ECO revision 1
-0x04    LOOP_GAIN    RW      4           both         [2:0] right shift of the phase error (gain 2^-n)
-0x08    STEP_COST    RW      0x140       both         [9:0] cost of a jump in total phase (section 3.4 of the specification)
-0x10    BURSTS       RO      0           both         bursts accepted into a buffer
-0x14    SYMBOLS      RO      0           both         symbols stored
-0x18    DROPS        RO      0           both         empty bursts dropped
-0x1C    CUTS         RO      0           both         overlong bursts cut at 512 symbols
-0x20    STRAYS       RO      0           both         unmarked beats discarded while waiting for a frequency beat
-0x24    STALLS       RO      0           ECO 1        clk_core cycles in which s_axis_tvalid is high and s_axis_tready low
-======  ===========  ======  ==========  ===========  ========================================================================
+======  ===========  ======  ==========  ========================================================================
+Offset  Name         Access  Reset       Function
+======  ===========  ======  ==========  ========================================================================
+0x00    ID           RO      0x4E420101  block identifier
+0x04    LOOP_GAIN    RW      4           [2:0] right shift of the phase error (gain 2^-n)
+0x08    STEP_COST    RW      0x140       [9:0] cost of a jump in total phase (section 3.4 of the specification)
+0x10    BURSTS       RO      0           bursts accepted into a buffer
+0x14    SYMBOLS      RO      0           symbols stored
+0x18    DROPS        RO      0           empty bursts dropped
+0x1C    CUTS         RO      0           overlong bursts cut at 512 symbols
+0x20    STRAYS       RO      0           unmarked beats discarded while waiting for a frequency beat
+0x24    STALLS       RO      0           clk_core cycles in which s_axis_tvalid is high and s_axis_tready low
+======  ===========  ======  ==========  ========================================================================
 
-In release 1.3 offset 0x24 is unmapped and reads as the other unmapped offsets do. A write honours wstrb. A write to a
+A write honours wstrb. A write to a
 read-only or unmapped address, and a read of an unmapped address, answers SLVERR with read data 0 and changes nothing. The
 counters, STALLS included, are 32 bits wide, wrap, count in clk_core and clear only with rst_core_n. A write is performed at
 the clk_cfg edge after both its address and its data have been accepted, and its response is offered from that edge. A burst
@@ -134,15 +135,15 @@ frequency beat, so a write performed at that edge is not seen.
 4.2 Stall counter
 -----------------
 
-STALLS (ECO revision 1) counts the clk_core cycles that end with s_axis_tvalid high and s_axis_tready low at the rising clk_core
+STALLS counts the clk_core cycles that end with s_axis_tvalid high and s_axis_tready low at the rising clk_core
 edge. Each such cycle is registered at that edge and added to the count at the next, so a stall cycle that ends at clk_core edge
 k is in STALLS from edge k + 2 on. A read whose address is accepted at a clk_cfg edge, which is also clk_core edge n, returns
 every stall cycle up to the one that ends at edge n - 2. The stall cycles that end at edges n - 1 and n are counted but not yet
 seen, and a later read returns them.
 
 Cycles in which the core logic is in reset are not counted. With the clk_core edges after the rise of rst_core_n numbered
-r + 1, r + 2 and so on, the core logic is in reset from the fall of the pin to edge r + 2, and the first cycle that can count
-ends at edge r + 3. s_axis_tready rises at edge r + 4, so a beat held on the port through a core reset adds the two stall
+r + 1, r + 2 and so on, the core logic is in reset from just after edge a2 of the fall (section 6) to edge r + 2, and the
+first cycle that can count ends at edge r + 3. s_axis_tready rises at edge r + 4, so a beat held on the port through a core reset adds the two stall
 cycles that end at edges r + 3 and r + 4, and is taken at edge r + 5. A read of STALLS during each reset, and in the first
 clk_cfg cycle after the reset ends, returns the values listed below. In the last row both resets fall together and last their
 minimum lengths, so rst_cfg_n rises last.
@@ -152,13 +153,12 @@ Reset               Read of STALLS during the reset                     Read off
 ==================  ==================================================  ================================================================
 rst_core_n alone    answered with OKAY. It returns the count before     accepted at the next clk_cfg edge, r + 1 or r + 2. STALLS returns
                     the reset if its address is accepted at or before   0, as it does to every read accepted up to edge r + 4. ID returns
-                    the first clk_core edge after the fall, and 0       0x4E420101.
-                    after that.
-rst_cfg_n alone     not accepted. A read not yet answered when the pin  accepted at the fourth clk_cfg edge after the pin rises. STALLS
-                    falls is lost. STALLS keeps counting.               returns the count by the rule above, with every stall cycle of the
+                    clk_core edge a3, and 0 after that.                 0x4E420101.
+rst_cfg_n alone     not accepted after clk_cfg edge a2. A read not      accepted at the fourth clk_cfg edge after the pin rises. STALLS
+                    answered by a2 is lost. STALLS keeps counting.      returns the count by the rule above, with every stall cycle of the
                                                                         reset in it. ID returns 0x4E420101.
-Both together       not accepted, and STALLS clears at the first        accepted at the fourth clk_cfg edge after rst_cfg_n rises. STALLS
-                    clk_core edge after rst_core_n falls.               returns the stall cycles from edge r + 3 of rst_core_n on, by the
+Both together       not accepted after clk_cfg edge a2, and STALLS      accepted at the fourth clk_cfg edge after rst_cfg_n rises. STALLS
+                    clears at clk_core edge a3.                         returns the stall cycles from edge r + 3 of rst_core_n on, by the
                                                                         rule above. ID returns 0x4E420101.
 ==================  ==================================================  ================================================================
 
@@ -173,7 +173,8 @@ Case                                            Outcome
 A write and a read of one register accepted     the read returns the value before the write
 in the same clk_cfg cycle
 A counter read while it counts                  the value at the clk_cfg edge that accepts the read address,
-                                                which holds every event up to the previous clk_core edge
+                                                clk_core edge n. BURSTS, SYMBOLS, DROPS, CUTS and STRAYS hold
+                                                every beat accepted at s_axis up to edge n - 3
 STALLS read while the channelizer waits         every stall cycle up to the one that ends two clk_core edges before
                                                 the edge that accepts the read address (section 4.2)
 Two bursts whose searches end close together    traced and sent in arrival order
@@ -188,53 +189,66 @@ LOOP_GAIN written while a burst is searched     the burst keeps the value latche
 6. Resets
 =========
 
-The effect of each reset alone is listed below. A port whose logic is in reset accepts no transfer.
+Each reset pin is sampled by a two-stage synchronizer in every domain that it reaches, so its reset net asserts and releases
+in step with that domain's clock, and the clock must run during the reset. With a1, a2 and a3 the edges of the domain's clock
+after the pin falls, a1 being the first to sample it low, the domain's logic runs normally through a2 and is in reset from just
+after a2. Registers with a synchronous reset (LOOP_GAIN, STEP_COST, the counters and the FIFO's read side) take their
+reset values at a3. A fall within the first stage's setup time of an edge may be sampled at the next edge instead,
+which moves each of these edges by one. A transfer that a port completes at or before a2 is complete, and a port accepts
+none after a2 until the release. A ready or valid output that its register took high at a2 can pulse high just after a2,
+for the delay of the reset tree, before it falls. The ports are sampled only at clock edges.
+
+The effect of each reset alone is listed below.
 
 ==========  =============  =============================================================================================
 Reset       Minimum        Effect
 ==========  =============  =============================================================================================
-rst_core_n  80 ns          Every clk_core register resets and s_axis_tready is low. Bursts in the block are lost and
-                           the counters clear. Both FIFO pointers clear. If the decoder has accepted part of a burst,
-                           the clk_fec side closes it with a closing beat. After release the input waits for a
-                           marked frequency beat.
-rst_fec_n   80 ns          Every clk_fec register resets and m_axis_tvalid is low. Both FIFO pointers clear. The burst
-                           in its forward pass is dropped, with its buffer and macros, and the next burst starts at its
-                           first beat. A burst in its backward pass goes on, and its forward pass waits for the release.
-                           The core side sees the reset at the second clk_core edge after the pin falls, so a burst
-                           whose forward pass (which starts seven clk_core cycles before the first FIFO write) has not
-                           started by then is kept whole.
-rst_cfg_n   120 ns         The registers return to their reset values at clk_cfg edges and the AXI4-Lite ready outputs
-                           are low. Bursts already opened keep their latched loop gain and step cost.
+rst_core_n  80 ns          From clk_core edge a2 every clk_core register is in reset and s_axis_tready is low. Bursts in
+                           the block are lost, with any beat accepted at a1 or a2, and the counters clear at a3. The
+                           FIFO's write side clears at clk_core edge a2, and its read side at clk_fec edge a3 of the pin
+                           sampled in clk_fec. If the decoder has accepted part of a burst, the clk_fec side closes it
+                           with a closing beat. After release the input waits for a marked frequency beat.
+rst_fec_n   80 ns          From clk_fec edge a2 every clk_fec register is in reset and m_axis_tvalid is low. A beat that
+                           the decoder accepts at a1 or a2 is an ordinary beat of its burst. Both FIFO pointers clear,
+                           and bursts whose beats are still in the FIFO are lost with them. The burst in its forward
+                           pass is dropped, with its buffer and macros, and the next burst starts at its first beat. A
+                           burst in its backward pass goes on, and its forward pass waits for the release. The core
+                           side clears its FIFO pointers at the second clk_core edge after the pin falls and steers the
+                           passes from the fourth, so a burst whose forward pass (which starts seven clk_core cycles
+                           before the first FIFO write) has not started by then is kept whole.
+rst_cfg_n   120 ns         From clk_cfg edge a2 the AXI4-Lite ready and response outputs are low, and at a3 the
+                           registers return to their reset values. Bursts already opened keep their latched loop gain
+                           and step cost.
 ==========  =============  =============================================================================================
 
 Each minimum is eight cycles of the slowest clock that the reset reaches, which covers the synchronizers in both FIFO domains and
-the synchronous resets. Every reset is released in its own domain two edges after the pin rises. The first transfer can be
-offered in the first cycle after that release, and it is accepted once the port's ready output rises.
+the synchronous resets. A shorter pulse can reach one domain and not the other, and can then corrupt the decoder stream. Every reset is released in its own domain two edges after the pin rises. The first transfer can be
+offered in the first cycle after that release, and it is accepted once the port's ready output rises. After rst_cfg_n,
+awready, wready and arready rise together at the third clk_cfg edge after the pin rises, so a read or a write offered in the
+first cycle after the release is accepted at the fourth.
 
 clk_core samples LOOP_GAIN and STEP_COST, and clk_cfg samples the counters, over timed paths without a synchronizer, because the
-two clocks are edge-aligned. Each reset acts only on the registers of its own clock. rst_cfg_n clears the AXI4-Lite handshake
-registers as the pin falls and sets LOOP_GAIN and STEP_COST to their reset values at the first clk_cfg edge after the fall.
-rst_core_n clears the counters at the first clk_core edge after the fall. The outcome of a transfer between the two clocks that
-a reset meets is listed below.
+two clocks are edge-aligned. Each reset acts only on the registers of its own clock, and each reset net changes only just
+after an edge of that clock, so these paths see only timed changes. The outcome of a transfer between the two clocks that a
+reset meets is listed below, with a2 and a3 counted in the clock of the reset.
 
 ==========================================  ====================================================================================
 Transfer and reset                          Outcome
 ==========================================  ====================================================================================
-Write, rst_cfg_n falls before the response  lost, with no response. A write already performed holds its value until the first
-                                            clk_cfg edge after the fall.
-Write, rst_cfg_n falls after the response   complete. The register returns to its reset value at the first clk_cfg edge after
-                                            the fall.
+Write, rst_cfg_n falls before the response  lost, with no response, unless the response is accepted at or before a2. A write
+                                            performed at or before a2 holds its value until a3.
+Write, rst_cfg_n falls after the response   complete. The register returns to its reset value at a3.
 Write, rst_core_n                           complete, with OKAY. The first burst accepted after the release takes the written
                                             value.
 Frequency beat while rst_cfg_n is asserted  accepted. The burst takes the registers as they stand at its sampling edge (section
-                                            4), which is the reset value from the first clk_cfg edge after the fall.
-Read, rst_cfg_n falls before the response   lost, with no response. The counter is unchanged.
+                                            4), which is the reset value from a3 on.
+Read, rst_cfg_n falls before the response   lost, with no response, unless the response is accepted at or before a2. The
+                                            counter is unchanged.
 Counter read, rst_core_n                    complete, with OKAY. The read returns the count before the reset if its address is
-                                            accepted at or before the first clk_core edge after the fall, and the count since
-                                            the reset otherwise.
+                                            accepted at or before clk_core edge a3, and the count since the reset otherwise.
 rst_cfg_n and rst_core_n together           each acts as it does alone. A transfer not yet answered is lost, the registers and
                                             the counters return to their reset values, and the first burst after the release
                                             takes the reset values.
 ==========================================  ====================================================================================
 
-A write or read that has not been answered when rst_cfg_n falls must be offered again after the release.
+A write or read whose response has not been accepted by clk_cfg edge a2 must be offered again after the release.

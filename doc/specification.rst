@@ -66,8 +66,7 @@ bdm_traceback               backward and forward passes, quarter-turn count     
 bdm_out_rotate              rotation by the decided path, soft and hard output              output
 bdm_out_fifo                16 x 26-bit asynchronous FIFO                                   output, clk_fec
 bdm_axis_out                decoder port registers, closing beat                            clk_fec
-bdm_counters                burst, symbol, drop, cut and stray counters, and in ECO         always on
-                            revision 1 the stall counter
+bdm_counters                burst, symbol, drop, cut, stray and stall counters              always on
 bdm_regs                    AXI4-Lite slave, loop gain, step cost                           clk_cfg
 ==========================  ==============================================================  ===============
 
@@ -253,19 +252,22 @@ The rates below come from the cycle-level scheduler model (model/scheduler_model
 model follows the RTL's registers for the input framing, slot starts, trellis clock gate, macro grants, tracer passes and
 output FIFO. With the testbench's clk_fec it gives the same slot, trace start and trace done cycles as the RTL for every burst
 of the workload and mixed cases. The rates are limited by the trellis slots and the four buffers, not by the history
-macros, for which fewer than 0.1% of the random mix's steps wait.
+macros, for which fewer than 0.1% of the random mix's steps wait. Each row holds n bursts (32 back to back, 48 for each pair
+of lengths in turn, 200 random and 2,000 of 1 symbol), and its rate is taken at the decoder port from the last beat of burst
+n/4 to that of burst n. The random row gives the mean and range over 20 draws of 200 uniform lengths, with seeds 1 to 20 of
+the model's generator.
 
-=============================  ===============  ==================
-Burst lengths                  Msymbol/s        Cycles per symbol
-=============================  ===============  ==================
-512 back to back               16.63            8.02
-512 and 64 in turn             14.72            9.06
-512 and 16 in turn             13.49            9.88
-512 and 1 in turn              13.11            10.17
-random 1 to 512                15.95            8.36
-1 only                         8.33             16.0
-bench mixed case (20 bursts)   13.56            9.83
-=============================  ===============  ==================
+=============================  ======================  ==================
+Burst lengths                  Msymbol/s               Cycles per symbol
+=============================  ======================  ==================
+512 back to back               16.63                   8.02
+512 and 64 in turn             14.72                   9.06
+512 and 16 in turn             13.49                   9.88
+512 and 1 in turn              13.11                   10.17
+random 1 to 512                15.56 (15.13 to 15.95)  8.57
+1 only                         8.33                    16.0
+bench mixed case (20 bursts)   13.56                   9.83
+=============================  ======================  ==================
 
 The tracer takes a burst of n symbols as follows. Its backward pass reads two words in each four-cycle round and ends
 2n + 3 cycles after trace_start, or 2n + 4 for odd n. The forward pass then issues one read a cycle while the write-side
@@ -275,15 +277,17 @@ synchronizer. trace_done follows the last write by one cycle, and the next trace
 
 No mix deadlocks. With only 1-symbol bursts each slot takes a new burst every second frame (32 cycles), which sets the rate at
 16 cycles a burst. The tracer takes 15 cycles from one trace_start to the next (14 to trace_done), so it keeps up with one
-cycle to spare. The bench's mixed case holds 20 bursts of 1 to 512 symbols, and its rate is taken from the end of the second
-burst to the end of the last, as the bench measures it.
+cycle to spare. The bench's mixed case holds 20 bursts of 512, 64, 512, 64, 512, 1, 512, 64, 1, 1, 512, 16, 512, 64, 512,
+1, 64, 512, 64 and 512 symbols, and its rate is taken from the end of the second burst to the end of the last, as the bench
+measures it.
 
 5.4 Step cost and loop gain
 ---------------------------
 
 The reset values of STEP_COST (320) and LOOP_GAIN (4, a gain of 2^-4) come from the slip-rate simulation of the reference
 model (model/slip_rate.py) at Es/N0 = 3 dB with a symbol magnitude of 1000, over 4,000 bursts of 512 symbols per setting.
-The slips per 1,000 bursts for a few settings are listed below.
+Each component carries Gaussian noise of standard deviation 1000 / sqrt(2 Es/N0). A slip is a change of the majority
+rotation between consecutive 32-symbol blocks of a burst. The slips per 1,000 bursts for a few settings are listed below.
 
 ==========  ====  ==================  ==========================
 Step cost   Gain  Constant phase      Residual 1e-3 turns/symbol
@@ -338,10 +342,15 @@ scan_clk   40.0 ns    south edge              drives every tree in scan_shift
 7.2 Resets
 ----------
 
-Each reset asserts asynchronously and is released through bdm_reset_sync in its own domain. rst_core_n and rst_fec_n are each
-also synchronized into the other FIFO domain, and either clears both FIFO pointers and their synchronizers. Registers that drive
-a timed path between clk_cfg and clk_core (loop gain, step cost and the counters) take a synchronous reset from their own
-domain's synchronizer, so they change only at a clock edge. The behaviour of each reset alone is given in the interface
+Each reset pin is sampled by bdm_reset_sync, two plain flip-flops, in its own domain. rst_core_n and rst_fec_n are each also
+synchronized into the other FIFO domain, and either clears both FIFO pointers and their synchronizers. Every reset net is the
+output of a synchronizer's second stage, so it asserts and releases just after an edge of its clock, and no register samples
+logic that a reset clears at an arbitrary point of a cycle. A register's asynchronous clear acts through its clear arc, which
+static timing does not cover, so where a register of one reset domain samples logic of another, that logic clears
+synchronously: the FIFO's read side, which the decoder port registers sample, and the registers that drive a timed path
+between clk_cfg and clk_core (loop gain, step cost and the counters). The FIFO's write side keeps its asynchronous clear,
+because the output region's clock is gated off during a core reset, and its full flag, which the traceback samples, is held
+low by the write side's reset net while that reset lasts. The clocks must run during a reset. The own check ``make check-reset-domains`` holds the RTL to the first rule. The behaviour of each reset alone is given in the interface
 description (section Resets). In scan_mode the synchronizers are bypassed, so that the reset pins act directly. The change
 from func to scan_shift is static and is followed by a reset.
 
@@ -683,7 +692,12 @@ sustained workload (which prints the throughput figure and gives the activity fo
 burst edge cases, residual frequency and the quadrant wrap, burst order, and each reset alone and together at its minimum length.
 The project's own scripts cover the scan shift through every chain, a four-state simulation with no unknown control output after
 reset, trunk latency and skew per region against section 7.3, the idle ratio, utilization, IR drop and electromigration, the
-absence of TopMetal2, and the floorplan and scan targets in CI.
+absence of TopMetal2, and the floorplan and scan targets in CI. Also in CI, ``make check-reset-domains`` reads the RTL as one
+flat netlist in functional mode and fails where a net that a reset changes at an arbitrary point of a cycle (a reset pin,
+or a register that an asynchronously asserting reset net clears) reaches a register or macro input that samples it, other
+than a synchronizer's first stage, without that register being cleared by the same net. It must refuse a synchronizer
+whose two stages clear asynchronously on the pin. It does not judge paths through a clear arc from a reset net that asserts
+in step with its clock (section 7.2 keeps those inside one reset domain), nor scan mode.
 
 The bench runs that cover each reset case of the requirements are listed below.
 
@@ -706,10 +720,12 @@ clocks (output FIFO)                   clk_core cycle, 4 cycles before the  24 c
 =====================================  ===================================  ===================================  ==========================
 
 Each sweep fails if any clk_fec edge from 0 to 5 after the first FIFO write gets no reset, or if one of its outcome classes
-(lost, cut with a closing beat, whole) never occurs. Transfers from clk_cfg into clk_core (the loop gain latched at a frequency
-beat, a counter read) are not swept.
+(lost, cut with a closing beat, whole) never occurs. The transfers between clk_cfg and clk_core (a write of LOOP_GAIN or
+STEP_COST, the frequency beat that latches it, a counter read) are swept by the crossing rounds of reset_core and reset_cfg,
+in which the pin falls in each clk_core cycle from four before a round's first edge to seven after, at a fraction of the
+cycle that moves from round to round, and the bus master keeps its requests up through the reset.
 
-In ECO revision 1 every counter check of the bench also reads STALLS and compares it with a count that the bench keeps from
+Every counter check of the bench also reads STALLS and compares it with a count that the bench keeps from
 the port at the lag of interface section 4.2, so every run checks it through each of its resets. The counters run adds stall
 rounds. In the first nine, a short burst is followed by a second one whose frequency beat is offered 0 to 8 cycles after the
 tlast, and the scheduler model gives the cycles that the port holds it back (8 down to 0). STALLS is read back to back through
@@ -719,11 +735,11 @@ alone in two and both together in two. In the first round STALLS is read back to
 rounds of each reset, one reads STALLS and then ID from the first clk_cfg cycle after the reset ends, and the other reads ID
 first.
 
-The order run of ECO revision 1 adds a third round, in which the decoder is held so that two 40-symbol bursts keep buffers 0
+The order run has a third round, in which the decoder is held so that two 40-symbol bursts keep buffers 0
 and 1 while 512-symbol bursts arrive. The older of the two bursts that then wait for a slot lies in buffer 3 and the younger in
 buffer 1. The older must take the first slot to finish, so its first beat must follow that of the burst before it in that slot
 by the scheduler model's interval, within two clk_fec periods.
 
 The wrap of STALLS takes 2^32 stall cycles, and the sign-off bench may not reach inside the design, so a second bench
-(``make check-eco1-wrap``, in CI) deposits counts just below 2^31 and 2^32 in the counter, lets the port stall past them and
+(``make check-stalls-wrap``, in CI) deposits counts just below 2^31 and 2^32 in the counter, lets the port stall past them and
 reads the result through AXI4-Lite under Icarus. It must refuse a counter that stops at all ones.
