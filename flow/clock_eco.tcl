@@ -388,6 +388,30 @@ proc clock_destroy_net {net} {
     odb::dbNet_destroy $net
 }
 
+# The antenna repair names a new diode ANTENNA_<n> with n one above the count
+# of diodes in the block, so a gap that a destroyed diode leaves makes it reuse
+# a name, and the tool stops with a segmentation fault (run route-15: 63
+# diodes numbered up to 66). The diodes are numbered 1 to n again, in their
+# old order.
+proc renumber_diodes {} {
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+            lappend diodes [list $number $inst]
+        }
+    }
+    set diodes [lsort -integer -index 0 $diodes]
+    foreach diode $diodes {
+        [lindex $diode 1] rename "diode_renumbered_[lindex $diode 0]"
+    }
+    set count 0
+    foreach diode $diodes {
+        incr count
+        [lindex $diode 1] rename "ANTENNA_$count"
+    }
+    puts "diodes: $count numbered 1 to $count"
+}
+
 # The padding in front of the root goes. Below the root, each chain of
 # buffers from the root's net to an SRAM pin becomes one buffer: the first of
 # the chain stays where it is, on the root's net, under its own name, takes

@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/repair.tcl
 source flow/channels.tcl
+source flow/clock_eco.tcl
 set_thread_count 8
 load_stage eco_routed
 set ::clock_tree_built 1
@@ -31,6 +32,7 @@ proc route_in_detail {} {
 # the rounds use jumpers only. Nets that stay over the ratio are reported,
 # and sign-off's antenna check judges them.
 set jumpers_only [expr {[info exists ::env(ANTENNA_JUMPERS_ONLY)] && $::env(ANTENNA_JUMPERS_ONLY) eq "1"}]
+renumber_diodes
 unfence_channels
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {

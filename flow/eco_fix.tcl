@@ -483,6 +483,7 @@ proc route_in_detail {} {
 }
 route_in_detail
 
+renumber_diodes
 unfence_channels
 repair_routed_antennas route_in_detail $fix_output
 fence_channels
