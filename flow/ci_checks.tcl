@@ -22,8 +22,37 @@ set faults {}
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
-    lappend faults "check_setup found unconstrained or unclocked objects"
+if {![check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]} {
+    lappend faults "check_setup found unclocked objects, loops or clock faults"
+}
+
+# A reset pin is an asynchronous input without a launch clock, bounded by
+# set_max_delay into the first stage of each of its synchronizers, so the
+# timer lists those D pins as unconstrained. They pass only with that bound
+# from a reset pin; every other unconstrained endpoint is a fault.
+sta::redirect_string_begin
+set endpoints_clean [check_setup -verbose -unconstrained_endpoints]
+set listing [sta::redirect_string_end]
+puts -nonewline $listing
+if {!$endpoints_clean} {
+    set bounded 0
+    foreach line [split $listing "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match "Warning:*" $pin]} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_checks -path_delay max -to [get_pins $pin]
+        set path [sta::redirect_string_end]
+        if {[string match {u_rsync_*.stage1_q_reg/D} $pin]
+                && [regexp {Startpoint: rst_[a-z]+_n \(input port\)} $path]
+                && [regexp {max_delay} $path]} {
+            incr bounded
+        } else {
+            lappend faults "unconstrained endpoint $pin"
+        }
+    }
+    puts "ci_checks: $bounded reset synchronizer inputs bounded by their reset pin's maximum delay"
 }
 report_checks -unconstrained -path_delay max -group_path_count 5 -format end
 
