@@ -156,10 +156,11 @@ requirements, the changed documents and the RTL, and RS-3 to RS-6 held.
 Item   Severity  Failing case                                                Fix                                                         Cover
 =====  ========  ==========================================================  ==========================================================  ==============================================
 RS-1   high      rst_core_n falls a few hundred ps before clk_fec edge j     Each synchronizer samples its pin with two plain flops,     ``make check-reset-domains`` in CI, which
-                 while the decoder takes a beat a cycle: the FIFO's read     so every reset net asserts and releases just after an       refuses the old synchronizer with findings on
-                 side clears at once, and the port registers, which only     edge of its clock                                           the port registers; bench ``reset_core``,
-                 rst_fec_n clears, load tvalid with tdata, tuser and tlast                                                               ``reset_all`` and the reset sweeps
-                 each from the popped word or from word 0
+                 while the decoder takes a beat a cycle: the FIFO's read     so every reset net asserts and releases just after an       refuses release 1.4's RTL with findings on the
+                 side clears at once, and the port registers, which only     edge of its clock                                           port registers, and the old synchronizer in
+                 rst_fec_n clears, load tvalid with tdata, tuser and tlast                                                               the present RTL with findings on the FIFO's
+                 each from the popped word or from word 0                                                                                read side; bench ``reset_core``,
+                                                                                                                                         ``reset_all`` and the reset sweeps
 RS-2   high      rst_cfg_n falls 50 ps before clk_cfg edge c, LOOP_GAIN at   As RS-1; the synchronous resets take effect at the third    ``make check-reset-domains`` (findings on
                  3: each bit takes its old or its reset value, and a burst   edge after the fall                                         u_regs.loop_gain, step_cost and every counter
                  latches any gain from 0 to 7. The counters do the same                                                                  with the old synchronizer); bench ``reset_cfg``

@@ -350,7 +350,8 @@ static timing does not cover, so where a register of one reset domain samples lo
 synchronously: the FIFO's read side, which the decoder port registers sample, and the registers that drive a timed path
 between clk_cfg and clk_core (loop gain, step cost and the counters). The FIFO's write side keeps its asynchronous clear,
 because the output region's clock is gated off during a core reset, and its full flag, which the traceback samples, is held
-low by the write side's reset net while that reset lasts. The clocks must run during a reset. The own check ``make check-reset-domains`` holds the RTL to the first rule. The behaviour of each reset alone is given in the interface
+low by the write side's reset net while that reset lasts. The clocks must run during a reset. The own check
+``make check-reset-domains`` holds the RTL to the first rule. The behaviour of each reset alone is given in the interface
 description (section Resets). In scan_mode the synchronizers are bypassed, so that the reset pins act directly. The change
 from func to scan_shift is static and is followed by a reset.
 

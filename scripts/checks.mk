@@ -236,8 +236,8 @@ check-reset-domains:
 	CHECK_WORK=$(RESET_WORK) $(PYTHON_EXE) scripts/check_reset_domains.py
 
 # Synchronizers that clear asynchronously on the pin must be refused, with
-# the decoder port, the loop gain and the counters among the findings.
-RESET_FAULT_NAMES := u_axis_out.m_axis_tdata u_regs.loop_gain u_counters.count_bursts
+# the FIFO's read side, the loop gain and the counters among the findings.
+RESET_FAULT_NAMES := u_out_fifo.read_bin u_regs.loop_gain u_counters.count_bursts
 
 selftest-reset-domains:
 	@mkdir -p $(FAULTS)
