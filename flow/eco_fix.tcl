@@ -328,6 +328,14 @@ if {$cfg_root eq "NULL"} {
 }
 lappend tree_roots $cfg_root
 clock_update
+
+# No later pass measures the last pass's edits, and one stage can overshoot:
+# on run route-17 a pin at -0.059 ns took a stage of about 0.117 ns in the
+# last pass and read +0.106 ns, outside the plan's band of 0.10 ns. The last
+# pass trims only pins outside that band.
+if {$fix_pass == 3} {
+    set clock_trim_tolerance $clock_sram_window
+}
 set trim_needed 0
 foreach root $sram_roots {
     set worst 0.0
