@@ -14,11 +14,9 @@ TopMetal2, which is left to the chip grid and to chip routing over the block. Th
 at the slow, typical and fast corners, netlists, SPEF and one SDC for each mode) are built by ``make views`` from the final
 database. The LEF abstract is the reference for exact pin and obstruction geometry.
 
-The block described is release 1.4, the ECO revision (ID 0x4E420101). Its measured figures come from the ECO's database
-of run route-14, which is signed off (SIGNOFF PASS, one ``make signoff`` in a clean clone at commit 81da946; see the
-README), except where a section names an earlier run: route-10 (commit d12e5a3, release 1.3) or route-8 (commit 68aae6b,
-release 1.2). The ECO changes no pin, strap or outline, and adds only five leaf buffers with their padding to one
-always-on clock tree, so the pin, strap and floorplan figures of those runs stand.
+The block described is release 1.5 (ID 0x4E420101). Its measured figures come from run route-17, which is signed off
+(SIGNOFF PASS; see the README), except where a section names an earlier run: route-10 (commit d12e5a3, release 1.3) or
+route-8 (commit 68aae6b, release 1.2). The pins, straps and outline are made by the same scripts as in those runs.
 
 2. Pins
 =======
@@ -94,18 +92,18 @@ in each row is the latency that the top counts at the block's clock pin when it 
 =========  ==========  ======  ===================  ===================  ==========
 Clock      Mode        Corner  Earliest sink (ns)   Insertion (ns)       Skew (ns)
 =========  ==========  ======  ===================  ===================  ==========
-clk_core   func        slow    2.09                 2.53                 0.43
-clk_core   func        fast    0.89                 1.10                 0.21
-clk_cfg    func        slow    2.34                 2.35                 0.01
-clk_cfg    func        fast    1.01                 1.01                 0.01
-clk_fec    func        slow    1.73                 1.74                 0.01
-clk_fec    func        fast    0.71                 0.72                 0.01
-scan_clk   scan_shift  slow    2.38                 2.81                 0.43
-scan_clk   scan_shift  fast    0.99                 1.20                 0.21
+clk_core   func        slow    2.04                 2.50                 0.46
+clk_core   func        fast    0.84                 1.14                 0.30
+clk_cfg    func        slow    2.42                 2.43                 0.01
+clk_cfg    func        fast    1.04                 1.04                 0.01
+clk_fec    func        slow    1.65                 1.67                 0.02
+clk_fec    func        fast    0.68                 0.70                 0.02
+scan_clk   scan_shift  slow    2.35                 2.81                 0.46
+scan_clk   scan_shift  fast    0.95                 1.25                 0.30
 =========  ==========  ======  ===================  ===================  ==========
 
 Every clock meets the 3.0 ns insertion and 0.6 ns skew targets at both corners, and every flop and SRAM clock pin lies in
-its band of specification section 7.3 (trunk report of run route-14's ECO database). scan_clk has the largest insertion, 2.81 ns in
+its band of specification section 7.3 (trunk report of run route-17). scan_clk has the largest insertion, 2.81 ns in
 scan_shift at the slow corner, because it reaches the trees through the scan clock mux.
 
 4. Resets
@@ -254,18 +252,17 @@ listed below.
 =====  ========  ==============
 Chain  Flops     Lockup latches
 =====  ========  ==============
-0      736       1
-1      736       1
-2      736       0
-3      736       1
-4      736       0
-5      736       0
-6      736       0
-7      762       3
+0      740       1
+1      740       1
+2      740       0
+3      740       1
+4      740       0
+5      740       0
+6      740       0
+7      734       3
 =====  ========  ==============
 
-A full load takes as many scan_clk cycles as the longest chain, 762 cycles or 30.5 us at 25 MHz. Chain 7 holds the ECO's
-33 new flops in its clk_core segment (729 flops before the ECO).
+A full load takes as many scan_clk cycles as the longest chain, 740 cycles or 29.6 us at 25 MHz.
 
 7.3 Memory test pins
 --------------------

@@ -475,7 +475,7 @@ Run route-7 (release 1.1, commit 036802b) built the trees with channel-aware clu
 again in the ECO on the extracted wires. Its trunk report found one fault, T_OUT's flop leaves at 2.329 to 2.588 ns, behind
 padding under a level-2 net whose third leaf spanned 661 um and sat 3.4 ps under the clock-pin slew limit.
 
-Run route-8, the run that is signed off (one ``make signoff`` from a clean clone at commit 68aae6b; trunk report of
+Run route-8 (release 1.2, one ``make signoff`` from a clean clone at commit 68aae6b; trunk report of
 ``make own-checks`` on sign-off's extraction, 5% derate), built the leaf clusters under the span bound above, kept the SRAM
 channels to their own cells and balanced the trees again in the ECO:
 
@@ -506,7 +506,7 @@ its band, and every figure above within its limit. One fault was left: the six h
 own estimate, but on run route-8c, once their nets were routed again, one pin read 1.911 ns and the skew 0.645 ns
 (runs/route-8.rst, section 5), so the resizing was taken out.
 
-Run route-10, the run that is signed off (one ``make signoff`` from a clean clone at commit d12e5a3; trunk report of
+Run route-10 (release 1.3, one ``make signoff`` from a clean clone at commit d12e5a3; trunk report of
 ``make own-checks`` on sign-off's extraction, 5% derate), balances each SRAM branch on its own in the ECO against the SRAM
 band, hangs the SRAM chains on a spine of nets of at most 450 um (the leaf span bound above), and trims the SRAM clock
 pins, and any flop leaf at its band's edge, in two passes of the ECO fix stage on extractions (runs/route-10.rst). The tree
@@ -534,36 +534,28 @@ clk_fec skew                               0.012 ns         0.009 ns         0.6
 Every gate stands within 9 um of its planned point, every tap within 0.07 ns of its planned latency, and every flop leaf
 and SRAM clock pin inside its band: the trunk report passes in func and scan_shift. The plan did not move.
 
-The base that the flow now rebuilds exactly (runs/repeat-1.rst) places its cells differently from route-10, and its trees
-came out differently. On run repeat-1a the eight leaves of one output-region net came at 2.54 to 2.62 ns with no padding of
-their own, and a history SRAM clock pin at 2.236 ns after two trim passes. The ECO fix stage now runs three passes, trims a
-net of leaves that are all early or all late as a whole with stages of its driver's master, splits a net of wholly late
-leaves between its driver and a twin, and is followed by the hold stage, which edits no clock cell. Run repeat-1c (commit
-e611694; trunk report on sign-off's extraction) gives:
+The ECO fix stage runs three passes on extractions. It trims a net of leaves that are all early or all late as a whole with
+stages of its driver's master, splits a net of wholly late leaves between its driver and a twin, and in its last pass trims
+only SRAM clock pins outside their band, since no later pass measures that pass's edits. The hold stage that follows edits no
+clock cell. The shipped block, run route-17 (release 1.5; trunk report on sign-off's extraction), gives:
 
 =====  ========  ========  ===============  ===============  ===============  ===============
 Tap    Slow tap  Fast tap  Slow flops       Slow SRAM pins   Fast flops       Fast SRAM pins
 =====  ========  ========  ===============  ===============  ===============  ===============
-T_IN   1.07 ns   0.46 ns   2.32 to 2.49 ns  none             0.99 to 1.07 ns  none
-T_BUF  1.13 ns   0.49 ns   2.30 to 2.51 ns  2.09 to 2.13 ns  0.99 to 1.08 ns  0.89 to 0.91 ns
-T_TRL  0.79 ns   0.34 ns   2.30 to 2.49 ns  none             0.96 to 1.06 ns  none
-T_OUT  0.79 ns   0.34 ns   2.28 to 2.53 ns  2.10 to 2.15 ns  1.01 to 1.10 ns  0.92 to 0.98 ns
+T_IN   1.07 ns   0.46 ns   2.33 to 2.50 ns  none             0.99 to 1.06 ns  none
+T_BUF  1.14 ns   0.49 ns   2.30 to 2.49 ns  2.11 to 2.14 ns  0.98 to 1.09 ns  0.90 to 0.92 ns
+T_TRL  0.78 ns   0.33 ns   2.28 to 2.49 ns  none             0.96 to 1.06 ns  none
+T_OUT  0.80 ns   0.34 ns   2.35 to 2.50 ns  2.04 to 2.14 ns  1.01 to 1.14 ns  0.84 to 0.91 ns
 =====  ========  ========  ===============  ===============  ===============  ===============
 
 =========================================  ===============  ===============  ===============
 Figure                                     Slow corner      Fast corner      Limit
 =========================================  ===============  ===============  ===============
-clk_core skew, flops and SRAM clock pins   0.433 ns         0.205 ns         0.6 ns
-clk_core insertion                         2.526 ns         1.099 ns         3.0 ns
-clk_cfg leaves against the clk_core mean   0.054 ns         0.016 ns         0.3 ns
-scan_clk skew in scan_shift                0.433 ns         0.211 ns         0.6 ns
+clk_core skew, flops and SRAM clock pins   0.461 ns         0.296 ns         0.6 ns
+clk_core insertion                         2.502 ns         1.139 ns         3.0 ns
+clk_cfg leaves against the clk_core mean   0.021 ns         0.016 ns         0.3 ns
+scan_clk skew in scan_shift                0.460 ns         0.296 ns         0.6 ns
 =========================================  ===============  ===============  ===============
-
-The shipped block, the first ECO's database of run route-14 (runs/route-14.rst), is made on that base, which route-14
-rebuilt exactly. Its trunk report reads the same taps, skews and insertion delays and the same per-tap bands as above. The
-33 new flops hang from five new leaves of the always-on buffers-region tree, padded into the band, and read 2.378 to
-2.442 ns at the slow corner, among T_BUF's ungated flops (now 2.317 to 2.442 ns). clk_cfg's leaves read 0.060 ns (slow)
-and 0.018 ns (fast) from the clk_core mean.
 
 7.4 Modes
 ---------

@@ -51,9 +51,12 @@ eco1-2     90cc2d0*  sign-off, ECO   +0.248    0.00       +0.051     0          
 route-12   90cc2d0   sign-off, ECO   +0.248    0.00       +0.051     0           0      1.954
 route-13   6d0fbf5   ECO fix, stop   n/a       n/a        n/a        0           n/a    n/a
 route-14   81da946   SIGNOFF PASS    +0.248    0.00       +0.051     0           0      1.954
+route-15   ef310d2   ECO fix, stop   n/a       n/a        n/a        0           n/a    n/a
+route-16   8ae16d3   global route    n/a       n/a        n/a        n/a         n/a    n/a
+route-17   b02fbca*  SIGNOFF PASS    +0.074    0.00       +0.033     0           0      1.949
 =========  ========  ==============  ========  =========  =========  ==========  =====  ============
 
-Runs marked * used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
+Runs marked \* used a scratch copy of the flow: place-ks changed the synthesis settings (runs/place-ks.rst), place-4,
 place-5 and place-7 tried placement changes that the next commit took up or dropped (runs/place-4_to_6.rst,
 runs/route-1.rst), and route-1 allowed the one overflow left with TopMetal1 to see the timing at global route. For
 route-1 the overflow column gives Metal2 to Metal5, then Metal2 to TopMetal1 (50 iterations each). The records of the runs
@@ -94,7 +97,11 @@ records the ECO with the start's proved equivalent nets in the same clone (marke
 the pending row of the goal it now met. runs/route-14.rst records route-11 to route-14, clean clones of the released
 files: route-11 (base signed off, stopped in the superseded ECO), route-12 (base signed off; the ECO failed drc and lvs
 for a GDS that make did not build, and goals on the stale pending row), route-13 (stopped once route-12's fault was found)
-and route-14, the release run, whose row gives the ECO's database (base and ECO each SIGNOFF PASS).
+and route-14, the release run, whose row gives the ECO's database (base and ECO each SIGNOFF PASS). runs/route-17.rst
+records release 1.5, whose synchronizers sample the reset pins: route-15 (stopped by a crash in the antenna repair after
+the ECO's cell edits), route-16 (stopped when the bench refused its FIFO write side) and route-17, built in a clean clone
+from afc7142 and continued by make from the ECO fix stage at b02fbca (marked * for that reason), whose stages' inputs at
+b02fbca are those it was built with.
 
 Run place-2 keeps the SRAM channels clear with soft blockages (runs/cts-1_grt-1.rst, section 4). Its worst paths end in the
 state file (u_state_file.banks[*].states[*].value[29]), the add-compare-select stage S5 of the survivor loop, which
