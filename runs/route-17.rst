@@ -137,8 +137,11 @@ Checksums of a DEF and a netlist written from each stage's database (``make stag
 ``scripts/compare_digests.sh``)::
 
     route-18 against route-17, synthesis to route: CHECK repeat PASS: 17 items equal
+    route-18 against route-17, ECO stage to final: CHECK repeat PASS: 19 items equal
 
-route-18 had not built its stages after the route when this release was made, so they were not compared.
+So one ``make signoff`` at b02fbca rebuilds route-17's final database, including the ECO fix passes that route-17 built
+again after its first sign-off. route-18's own sign-off and checks had not ended when this release was made; their
+results are not recorded.
 
 6. Stages
 =========

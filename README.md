@@ -121,8 +121,9 @@ corner at history SRAM 2's clock pin.
 The ECO fix stage's last pass trims only SRAM clock pins outside the plan's band, so a pin that the second pass leaves
 between the trim tolerance (0.05 ns) and the band's edge (0.10 ns) stays there.
 
-Run route-18, a second clean clone at b02fbca built beside the release, gave the same DEF and netlist as route-17 at every
-stage from synthesis to the route (17 checksums); its stages after the route had not been built when this release was made, so they were not compared.
+Run route-18, a second clean clone at b02fbca built by one `make signoff` beside the release, gave the same DEF and netlist
+as route-17 at every stage from synthesis to the final database (17 checksums to the route, 19 after it), so one
+`make signoff` at b02fbca rebuilds route-17's database. route-18's own sign-off had not ended when this release was made.
 Repeatability was compared at one thread count (8) only, on this machine.
 
 The reset change rests on these limits:
